@@ -55,9 +55,9 @@ $(eval $(call content_stamp,floorplan,flow/setup.tcl flow/floorplan.tcl))
 $(eval $(call content_stamp,pdn,flow/setup.tcl flow/pdn.tcl))
 $(eval $(call content_stamp,scan,flow/setup.tcl flow/scan.tcl flow/scan_trace.tcl))
 $(eval $(call content_stamp,place,flow/setup.tcl flow/place.tcl flow/scan_enable.tcl flow/stitch.tcl flow/scan_trace.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,cts_tree,flow/setup.tcl flow/cts.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,cts_tree,flow/setup.tcl flow/cts.tcl flow/clock_nets.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,cts,flow/setup.tcl flow/cts_repair.tcl flow/hold.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,groute,flow/setup.tcl flow/groute.tcl flow/hold.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,groute,flow/setup.tcl flow/groute.tcl flow/clock_nets.tcl flow/hold.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,droute,flow/setup.tcl flow/droute.tcl flow/extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco,flow/setup.tcl flow/eco.tcl flow/extract.tcl $(CONSTRAINTS)))
 
@@ -70,7 +70,7 @@ $(BUILD)/grade/grade.sdc: $(STAMPS)/grade.sha256
 synth: $(BUILD)/synth/fluke_qrd.v
 $(BUILD)/synth/fluke_qrd.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(dir $@)
-	$(ORFS) clean_synth > /dev/null
+	if [ -d $(BUILD)/orfs ]; then $(ORFS) clean_synth > /dev/null; fi
 	$(call run_logged,synth,$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v)
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
@@ -150,8 +150,11 @@ signoff-fast:
 
 # Early sign-off on the placed database, then the grade check on the
 # constraints as sign-off read them
+# Every mode and corner is timed in a single-threaded run of its own, so
+# six jobs time all six at once. The default leaves room for a flow run.
+EARLY_JOBS ?= 4
 early: $(FLOW)/placed.odb
-	signoff run signoff/fluke_qrd.toml --early $(FLOW)/placed.odb -j 4
+	signoff run signoff/fluke_qrd.toml --early $(FLOW)/placed.odb -j $(EARLY_JOBS)
 	python3 scripts/check_grade.py $(BUILD)/signoff/fluke_qrd.early
 
 # Sign-off
@@ -197,6 +200,9 @@ check-cells: $(FLOW)/final.odb
 	ODB=$(FLOW)/final.odb START_ODB=$(FLOW)/scan.odb $(OPENROAD) scripts/check_cells.tcl 2>&1 | tee $(LOGS)/check_cells.log
 
 # Continuous integration
+# The RTL checks, the reset edge watch and the flow up to placement share
+# no files, so .ci/run builds this target with make -j. The flow keeps its
+# own thread counts, so CI places exactly what make signoff places.
 ci-flow: cells check-floorplan check-reset-edge
 
 ci: signoff-fast ci-flow early
