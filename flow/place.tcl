@@ -8,8 +8,12 @@ read_func_constraints
 
 # Buffer the ports and drop the synthesis buffers, which the timing-driven
 # pass would otherwise rebuild net by net
+# The case analysis on scan_mode is lifted while the ports and large nets
+# are buffered, because the resizer skips a constant net. The pin still
+# switches in shift mode, where its slew is checked.
 step "Buffering ports"
 remove_buffers
+unset_case_analysis [get_ports scan_mode]
 buffer_ports
 
 # Place without the pins, then put the pins beside their logic
@@ -26,6 +30,7 @@ step "Buffering large nets"
 source flow/scan_enable.tcl
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 
 # Timing-driven placement
 step "Timing-driven placement"
@@ -39,10 +44,15 @@ source flow/stitch.tcl
 # Read the constraints again, which time each scan port by its chain
 read_func_constraints
 
-# Repair slew, capacitance and fanout, then legalize
+# Repair slew, capacitance and fanout, then setup, then legalize
+# The worst placed paths are the rotate processors' partial products,
+# whose operand registers fan out through four levels of buffers. Setup is
+# repaired to a 20 ps margin here, ahead of the clock tree, so that the
+# routed database's ECO is left only the last picoseconds.
 step "Repairing and legalizing"
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 50
 detailed_placement
 check_placement -verbose
 
