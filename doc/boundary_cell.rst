@@ -255,9 +255,10 @@ rtl/qrd_rsqrt.sv`` fails if they differ from it. Each table is 128 x 18 bits
 as synthesis infers it, below the 4096-bit limit at which the flow treats an
 inferred memory as an error.
 
-The accuracy below was computed with the specification's arithmetic over every
-24-bit mantissa tn >> 24 from 2**22 to 2**24 - 1, against the exact
-2**16 / sqrt(tn / 2**48) with the low 24 bits of tn at both extremes.
+The accuracy below was computed with ``rsqrt`` of the reference model, which
+follows the specification's arithmetic, over every 24-bit mantissa tn >> 24
+from 2**22 to 2**24 - 1, against the exact 2**16 / sqrt(tn / 2**48) with the
+low 24 bits of tn at both extremes.
 
 .. list-table::
    :header-rows: 1
@@ -265,9 +266,9 @@ The accuracy below was computed with the specification's arithmetic over every
    * - Quantity
      - Value
    * - Largest relative error of y1
-     - 9.53e-5 (about 2**-13.4), at tn >> 24 = 4194337, where y1 is 131059
+     - 9.52e-5 (about 2**-13.4), at tn >> 24 = 4194337, where y1 is 131059
    * - Relative error range of y1
-     - -9.53e-5 to +1.46e-5
+     - -9.52e-5 to +1.46e-5
    * - Range of y1
      - 65536 to 131060 (17 bits)
    * - Range of b and of 3 x 2**16 - b

@@ -69,7 +69,7 @@ zero in every other cycle, including the fabric reset.
      - 0
    * - Core register, read
      - OKAY after the read handshake
-     - 5 or 6 at the nominal clocks
+     - 5 at the nominal clocks, 6 or 7 back to back (derived, see below)
    * - Core register or ``TRIGGER`` write while the core is blocked
      - ERROR
      - 1, then the second ERROR cycle
@@ -89,11 +89,20 @@ raises ``read_req`` with the word address held in ``read_addr``. The core
 side synchronizes the request, copies the address into ``core_read_addr``
 (which also drives ``rb_addr``), waits one cycle for the coefficient
 read-back, captures the value and raises ``read_ack``. The fabric side
-completes the transfer when it sees the acknowledge. With the nominal clocks
-the unit testbench measured 5 wait states for a single read and 6 for each
-read of a back-to-back series, because the next request waits until the
-acknowledge of the previous one has fallen. With the core clock anywhere
-between 555 and 990 MHz it measured at most 8.
+completes the transfer when it sees the acknowledge.
+
+The wait states of a core register read are derived from the RTL, not
+measured, because the testbench does not count them. The request is raised
+at the first fabric edge after the address phase. The core side raises the
+acknowledge 4.4 to 5.6 ns later (the request synchronizer and three core
+cycles), which always falls between the first and second fabric edges after
+the request. The acknowledge then takes two fabric edges through its
+synchronizer, and the response flip-flops load at the next edge. A single
+read at the nominal clocks therefore has 5 wait states, whatever the phase
+of the clocks. Each read of a back-to-back series has 6, because the next
+request waits until the acknowledge of the previous one has fallen, or 7
+when a core edge nearly coincides with the fabric edge at which the
+previous request falls.
 
 The core is blocked while ``core_rst_n`` is asserted and until the clear
 pass has ended and the core has been ready for eight cycles. The flag that
@@ -544,23 +553,29 @@ here.
 Checks that were run
 --------------------
 
-Each block was simulated on its own with Icarus Verilog and Verilator, with
-unrelated clocks at the nominal periods and at other ratios. The FIFO test
-resets each side alone while the FIFO is full and in mid-traffic, and checks
-that no stale word and no phantom entry appears. It was run at 24 and 40 bits
-with four entries and at 256 bits with eight gated entries, at three clock
-ratios each, and at 256 bits it also checks that every entry gate is open
-while the write half is in reset. The link test runs five ready patterns,
-ready held low across several solves, and resets of each side alone in
-mid-traffic, with and without a register in the sent buffer. The register
-test covers every register, the ERROR cases, accesses during, across and
-right after a core reset, the configuration copies, triggers, the interrupt
-and each reset, with the core clock at 555, 900 and 990 MHz. Each of these
-testbenches was seen to fail on faulty copies of the block, among them a
-clock gate that is closed in reset. These unit testbenches are not part of
-the repository.
+The control unit, the links and the FIFOs are tested as part of the whole
+block by the top-level testbench, with every clock at its nominal period.
+Its ``core_reset``, ``smp_reset`` and ``fab_reset`` runs assert each reset
+alone in mid-traffic, the core and fabric runs make an AHB access in the
+first fabric cycle after the release, and ``registers_triggers`` covers the
+register map, the ERROR cases, back-to-back transfers and triggers. The
+``pim_busy``, ``core_reset_pim``, ``smp_reset_pim``, ``reset_copy``,
+``reset_link`` and ``nco_sync`` tests cover the PIM set of zeros, the
+configuration copies and the links around a reset, and the NCO restart.
+The testbench bounds the wait states of an access that meets a core reset,
+but it does not count those of a normal core register read.
 
-The project testbench passed all of its runs on the full design with
-Verilator, and six of them also from random and all-ones initial state. The
-four-state reset simulation passed. No gate-level simulation and no crossing
-check of a netlist has been run.
+In run signoff_first (RTL of commit d115ee9), every bench run of that RTL
+passed, on the RTL and in sign-off's gate-level simulation of the
+synthesized and the final netlist from three random starts and from all
+ones (20 of 20). The four-state reset simulation passed too. The crossing
+check of the final database in that run found three crossings without an
+entry in the sign-off configuration. They start at the top bit of a FIFO
+read pointer's binary count (``rd_bin``), which synthesis merged with the
+same bit of the Gray pointer, and end in the Gray pointer's synchronizer.
+Every other crossing matched its entry.
+
+The six tests from ``pim_busy`` on were added in commit 180b3d3 for the RTL
+of commit c3f4727, as two more bench runs. All twelve bench runs passed in
+the CI run of commit e9d40df, which runs neither gate-level simulation nor
+the crossing check.

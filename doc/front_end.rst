@@ -134,7 +134,7 @@ Aborted capture
 
 A sample reset in mid-capture resets the capture FIFO as a whole, so the rest
 of the capture never reaches the core. The core side sees the read half of
-the FIFO go into reset through a two-flop synchronizer. If a capture is in
+the FIFO go into reset through its reset synchronizer. If a capture is in
 progress (after ``cap_start`` and before ``cap_done``), it drops the capture
 and gives a one-cycle ``cap_abort`` pulse. ``capture_busy`` falls in the same
 cycle. ``qrd_basis`` returns to idle without rows and without ``rows_done``.

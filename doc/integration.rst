@@ -41,14 +41,16 @@ and ``scan_mode`` held at 1.
 Resets
 ------
 
-Each reset is active low, may be asserted asynchronously, and is released
-inside the block through a two-flop synchronizer in its own clock. The
-clock must run for at least three edges after the release before the
-domain takes transfers. The effect of each reset alone is given in the
-interface specification (Resets); in short, a core reset aborts and clears
-the solver, a sample reset aborts a capture and makes the links resend, and a
-fabric reset returns the registers to their defaults without disturbing a
-solve.
+Each reset is active low, may be asserted asynchronously, and is
+synchronized inside the block in its own clock in both directions. The
+logic behind it enters reset at the second edge after the assertion and
+leaves it at the fourth edge after the release, so a reset pulse must last
+at least two edges, and the clock must run for at least four edges after
+the release before the domain takes transfers. The effect of each reset
+alone is given in the interface specification (Resets); in short, a core
+reset aborts and clears the solver, a sample reset aborts a capture and
+makes the links resend, and a fabric reset returns the registers to their
+defaults without disturbing a solve.
 
 Port timing
 -----------
@@ -96,9 +98,11 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, on an M8 and M9 mesh that the
 chip top joins from above. Signals use M1 to M7. The static IR drop inside
-the block is held to 3% of the supply with 3 mW on each of the eight SRAMs,
-since the capture and the forgetting-factor pass run together. The chip's own
-drop adds to the block's, so the chip top must leave that share.
+the block must stay within 3% of the supply with 3 mW on each of the eight
+SRAMs, since the capture and the forgetting-factor pass run together. Run
+signoff_first met that limit with ideal supplies on the block's M9 pins.
+The chip's own drop adds to the block's, so the chip top must leave that
+share.
 
 Scan
 ----

@@ -2,8 +2,8 @@ Fluke-QRD interface
 ===================
 
 This document gives everything that is seen at the ports and registers of
-``fluke_qrd``. The function behind them is in the specification
-(``specification.rst``).
+``fluke_qrd``. The function behind them is in the Fluke-QRD
+specification.
 
 Ports
 -----

@@ -285,14 +285,13 @@ formula (7.72e-3 over the intervals of tn / 2**48).
      - pass
    * - ``model/schedule.py --check rtl/qrd_schedule.sv``
      - exit code 0
-     - fails while either file is missing
+     - pass for ``NUM_ROT`` = 2 and 3
 
 The option ``--corrupt-seed INDEX`` adds 1% to one seed entry, so you can
 see the checks fail. With ``--corrupt-seed 80`` the table, reciprocal square
 root, boundary cell, division and rotation gain checks fail (y1 error
-2.63e-4 against the bound of 1.05e-4), and the script exits with 1. Every
-other check has been seen to fail on a copy of the model with one operator
-or constant changed.
+2.63e-4 against the bound of 1.05e-4), and the script exits with 1. The
+other checks have no such option.
 
 Accuracy
 --------
@@ -415,17 +414,20 @@ reading.
    * - Two solves with ready low
      - The first set is taken at once and held while ready is low, and the
        second waits, so an overrun needs a third solve. The ``overrun`` case
-       therefore has three captures. Note that the table of requests that
-       meet in the Fluke-QRD interface reads as if two solves count one
-       overrun.
+       therefore has three captures, as the table of requests that meet in
+       the Fluke-QRD interface gives it.
    * - Disabled set
      - Its R, diagonals and link sets are not touched, and ``STATUS`` keeps
        the cause of its last solve
 
-Not yet run
------------
+Comparison with the RTL
+-----------------------
 
-No RTL result has been compared with the model yet. The schedule check of
-``model/check_model.py`` needs ``rtl/qrd_schedule.sv``, which
-``model/schedule.py`` writes. With that package in place, every check
-passed.
+The top-level testbench reads ``expected.hex`` (and ``expected_alt.hex``
+where the order is free) of each case in ``tests/cases/`` and compares the
+coefficient words that the two links deliver, and the coefficient read-back,
+with the model's words. Every bench run passed on the RTL of commit d115ee9
+in run signoff_first, also in gate-level simulation of its synthesized and
+final netlists, and every run passed on the RTL of commit c3f4727 in the CI
+run of commit e9d40df. ``python3 model/check_model.py`` passes every check
+at commit 8462580, the schedule check included.
