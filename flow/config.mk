@@ -43,5 +43,7 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Clock gates
+# Clock gates and registers
+# Besides mapping the clock gates, the hook keeps every register apart and
+# under its RTL name.
 export SYNTH_CANONICALIZE_TCL = flow/synth_clock_gate.tcl

@@ -86,11 +86,10 @@ modes = ["shift"]
 output_ns = [0.0, 1.67]
 load_ff = 5
 
-# Gray pointers of every asynchronous FIFO. Synthesis merges the top bit of
-# each Gray pointer with that of its binary count.
+# Gray pointers of every asynchronous FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_*.u_fifo.wr_gray", "u_*.u_fifo.rd_gray", "u_*.u_fifo.wr_bin*"]
+from = ["u_*.u_fifo.wr_gray", "u_*.u_fifo.rd_gray"]
 reason = "Gray pointers of qrd_async_fifo, which change one bit per push or pop and pass two-flop qrd_sync chains"
 
 # Single-bit flags, toggles and handshakes
@@ -138,6 +137,27 @@ scheme = "other"
 from = ["core_rst_n", "smp_rst_n", "fab_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so scan drives every synchronous reset straight from the port"
+
+# AHB inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "only 32-bit accesses are supported, which AHB aligns to a word, and any other size gets an ERROR response from ahb_hsize alone"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "ahb_htrans[1] alone tells a transfer (NONSEQ, SEQ) from no transfer (IDLE, BUSY), and the slave treats NONSEQ and SEQ alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst"]
+reason = "every beat of a burst is taken as a single transfer at the address of its own address phase"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hprot"]
+reason = "the slave handles every access alike, whatever its privilege, data or opcode type, and bufferable or cacheable marking"
 
 # Scan is stitched after synthesis
 [[inserted]]
