@@ -145,8 +145,8 @@ columns x0 to x15 and a target x16. Column ``4k + p`` holds tap k
 (k = 0 to 3) of term p (p = 0 to 3).
 
 The DPD terms are odd orders of the observation y. The scale of order p + 1
-is that of order p times 2|y|**2, with |y| taken as 1 at full scale, so the
-orders keep similar magnitudes for signals near -3 dBFS::
+is that of order p times ``2|y|**2``, with ``|y|`` taken as 1 at full scale,
+so the orders keep similar magnitudes for signals near -3 dBFS::
 
     m(n)    = rnd(yI(n)**2 + yQ(n)**2, 15)              # 17 bits
     t0(n)   = (4 * yI(n), 4 * yQ(n))
@@ -334,6 +334,100 @@ with ``NUM_ROT`` = 2 and both sets enabled:
 The workload run of the top-level testbench measures this interval and
 prints it as ``FIGURE solve_cycles N``.
 
+Size
+----
+
+With ``NUM_ROT`` = 2 the block has 112,370 cells and 15,969 flip-flops at
+synthesis. The figures come from the synthesized netlist of commit e9d40df,
+whose RTL is the frozen RTL of commit c3f4727. The cells were counted by
+unit with ``scripts/count_cells.py`` (``make cells``) and include the eight
+SRAM macros. The flip-flops are the ``DFFHQNx1`` and ``DFFASRHQNx1`` cells
+of the same netlist, counted by unit in the same way. Scan insertion and
+the buffers and hold cells of the physical flow come later and are not in
+these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Cells
+     - Flip-flops
+   * - Rotate processors
+     - ``qrd_rotate`` x 2
+     - 35,454
+     - 1,774
+   * - Boundary cell
+     - ``qrd_boundary``, ``qrd_rsqrt``
+     - 27,528
+     - 2,686
+   * - Sequencer
+     - ``qrd_sequencer``
+     - 15,788
+     - 3,619
+   * - Back-substitution
+     - ``qrd_backsub``
+     - 12,356
+     - 3,191
+   * - Basis
+     - ``qrd_basis``, ``qrd_cmul``, ``qrd_cordic``
+     - 11,437
+     - 1,309
+   * - Capture
+     - ``qrd_capture`` with its FIFO and four SRAMs
+     - 4,886
+     - 2,466
+   * - Coefficient links
+     - ``qrd_coef_link`` x 2
+     - 2,384
+     - 505
+   * - Control
+     - ``qrd_ahb``, ``qrd_regs``
+     - 1,622
+     - 372
+   * - NCO
+     - ``qrd_nco``
+     - 366
+     - 34
+   * - Wiring, R SRAMs and top-level reset synchronizers
+     - ``qrd_solver`` and ``fluke_qrd`` themselves
+     - 549
+     - 13
+   * - Total
+     -
+     - 112,370
+     - 15,969
+
+The plan first estimated about 52,000 cells. That estimate is corrected
+to the measured count of 112,370 cells with ``NUM_ROT`` = 2. The design was
+neither padded nor cut to meet it. No logic was added to reach a size, and
+no function or number format of this specification was reduced.
+
+The main contributors are the following.
+
+- Each rotate processor completes a complex internal-cell update every two
+  cycles. It has six two-stage 18 x 24 multipliers, built as twelve
+  18 x 12 half products. Each part of R' and x' is a sum of three products,
+  rounded in 43 bits and saturated.
+- The boundary cell holds the squarer, the Newton multiplier of the
+  reciprocal square root, the two 25 x 17 multipliers for r', c, s and w,
+  and the forgetting-factor multiplier. The 48-bit normalization, the seed
+  tables and the variable rounding shifts come on top, and the values pass
+  down a 14-stage pipeline. The 32 diagonals of 23 bits are flip-flops.
+- The sequencer keeps 3,056 bits in flip-flops: the operand buffers
+  (44 words of 48 bits), the parameter file (16 words of 53 bits) and
+  column 0 (2 words of 48 bits). Each operand word selects its own
+  source, and each rotate processor has its own read port.
+- Back-substitution keeps the 79 coefficient words of 36 bits (2,844
+  bits) of the work set and of the newest and sent sets of both links. The
+  sent sets have four read ports (two links, ``held_data`` and
+  ``rb_data``) and the newest sets one.
+- The basis unit has a complex multiplier of two real 24 x 18 multipliers,
+  the phasor CORDIC and a tap history of 16 words of 48 bits.
+- The capture FIFO of 8 entries of 256 bits carries each sample and its
+  NCO phase from the sample clock to the core clock. It has 2,098 of the
+  2,466 flip-flops of the capture unit.
+
 Clocking
 --------
 
@@ -382,21 +476,45 @@ Clock tree
 
 Each clock gets its own tree from the OpenROAD tree builder, built on
 the placed design with the wire model of M5, the trunk layer. The root
-buffer is a ``BUFx12f`` in LVT, and the tree uses ``BUFx4``, ``BUFx8`` and
-``BUFx12f`` in LVT. Sinks are clustered in groups of at most 24 within
+buffer is a ``BUFx12f`` in SLVT, and the tree uses ``BUFx4``, ``BUFx8`` and
+``BUFx12f`` in SLVT, which is faster than LVT by about an eighth and keeps
+the insertion delay within 400 ps. The tree adds about a thousand cells to
+the SLVT share. Sinks are clustered in groups of at most 24 within
 30 um, about one SRAM height, and wires are buffered every 70 um. Every
 clock gate is a sink of its parent tree and the root of a tree of its own,
 and the builder balances the gated branches against the free ones by
 adding levels.
 
+Before the tree is built, every clock gate is resized from the
+``ICGx1_ASAP7_75t_R`` that synthesis maps to an SLVT ``ICGx2`` (eight sinks
+or fewer) or ``ICGx4``, because the smallest gate took 40 to 80 ps and gave
+the gated branches a clock slew of 96 ps. The clock pins are on the north
+edge and the roots near the middle of their registers, about 100 um away.
+The flow drives each pin's wire with a ``BUFx12f`` beside the pin and one
+more every 50 um, where the builder's own repair had placed ten small
+buffers 18 um apart (265 ps on ``core_clk``).
+
 The R SRAMs are taken off their gated nets before the tree is built and
 hung afterwards on the nearest leaf net of their gate's register tree, so
 that each SRAM is clocked with the flip-flops that feed it and read it.
-The capture SRAMs stay on their gate, which clocks nothing else. The
-builder overestimates the latency of the gated branches, so after the
-tree is built the flow takes delay buffers off each clock's free branch
-until the mean arrivals of free and gated registers at SS lie within half
-a buffer of each other.
+The capture SRAMs stay on their gate, which clocks nothing else.
+
+The builder pads the early branches with chains of delay buffers to match
+the latest gated branch, but it overestimates the gated branches, so the
+padded branches ended up to 90 ps later than those it left alone. After
+the tree is built, the flow takes the latest arrival at SS that no chain
+can lower as its target, and takes one buffer off each chain for every
+25 ps by which the latest arrival of the chain's sinks exceeds it. The
+trim is repeated on the new arrivals, up to three times, because nested
+chains move with the chain above them.
+
+Every net of the tree falls in one of two classes. A trunk net drives only
+tree cells (buffers, inverters and clock gates), and the nets from a pin to
+its root and from a clock gate to its first buffers are trunk nets. A leaf
+net drives only sinks (register and SRAM clock pins). The builder's dummy
+loads, whose outputs are open, belong to neither class and do not change
+the class of their net. No net may drive both a tree cell and a sink, so
+the flow gives the sinks of such a net a buffer of their own.
 
 The grade's derates apply to clock cells too, so every short path between
 two branches of the tree loses about 0.16 of the clock latency that the
@@ -404,15 +522,28 @@ branches do not share. At a latency of about 650 ps that is about 100 ps
 of hold at SS, on more than 13,000 endpoints. The flow pads each of them
 with an ``HB4xp67`` delay cell in passes of one timing update each, where
 the endpoint's setup slack allows it, and leaves the rest to the resizer.
+Hold is repaired to a margin of 16 ps, and slew is repaired again after
+each round of hold buffers.
 
 Routing
 -------
 
 Signals are routed on M2 to M7 and power on M1, M2, M7 (joining straps),
-M8 and M9. Every clock net above the leaf level is routed on M5 and M6:
-the global router gives that range to every clock net that drives no
-register clock pin, and the detailed router follows its guides. Leaf nets
-take the signal range, so the clock-layer report gives their length on
-each layer. The project script ``scripts/clock_layers.tcl`` reports the
-routed clock length per layer, split into trunk and leaf, and fails if any
-trunk wire lies below M5 or above M6, or any leaf wire above M4.
+M8 and M9. Trunk nets are routed on M5 and M6 and leaf nets on M2 to M4.
+After the global route of every net, and after the incremental routes of
+the repairs, the clock nets are routed again in a pass of their own, in
+which the global router gives M5 and M6 to the trunk nets (clock nets
+without a register clock pin) and M2 to M4 to the leaf nets. That pass
+replaces the guides of the clock nets only, and the detailed router
+follows the guides.
+
+A trunk net must still come down from M5 to the pins of its cells on M1.
+Wire of a trunk net below M5 counts as the landing of that via stack only
+where it lies within 1.0 um of one of the net's own pins, which is the
+width of a via stack's landing and its enclosure on M2 to M4 with a margin
+for the access point's offset on the pin. Any other trunk wire below M5 is
+a fault. The project script ``scripts/clock_layers.tcl`` classifies every
+clock net as above, reports the routed clock length per layer for each
+class, and fails on a net that drives both a tree cell and a sink, on an
+unclassified load, on trunk wire below M5 beyond the landings or above M6,
+and on leaf wire above M4 or below M2.

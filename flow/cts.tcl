@@ -46,24 +46,94 @@ if {$srams != 8} {
   error "Expected 8 SRAMs, found $srams"
 }
 
+# Size the clock gates for the branches they drive
+# Synthesis maps every gate to the smallest ICG, which took 40 to 80 ps
+# and gave a 96 ps clock slew on the gated branches. A gate with more
+# than eight sinks drives the first buffers of its own tree.
+step "Sizing the clock gates"
+set db [ord::get_db]
+set gate_small [$db findMaster ICGx2_ASAP7_75t_SL]
+set gate_large [$db findMaster ICGx4_ASAP7_75t_SL]
+set sized [dict create small 0 large 0]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  set size [expr {$loads > 9 ? "large" : "small"}]
+  $inst swapMaster [set gate_$size]
+  dict incr sized $size
+}
+puts "  [dict get $sized small] gates to ICGx2, [dict get $sized large] to ICGx4"
+
 # Estimate clock wires on the trunk layer
 set_wire_rc -clock -layer M5
 
 # Build the tree
 # Sinks are clustered within 30 um, which is about one SRAM height, and
 # wires are buffered every 70 um. The gated branches are balanced against
-# the free ones by adding levels.
+# the free ones by adding levels. The wire from each clock pin to its root
+# is repeated below, so the builder's own clock net repair is left off: it
+# strung ten small buffers 18 um apart on the core_clk pin wire (265 ps).
 step "Building the clock tree"
 clock_tree_synthesis \
-  -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 30 \
   -distance_between_buffers 70 \
   -balance_levels \
-  -apply_ndr none \
-  -repair_clock_nets
+  -apply_ndr none
+
+# Repeat the wire from each clock pin to its root
+# The pins are on the north edge and the roots near the middle of their
+# registers, up to 165 um away. A BUFx12f beside the pin takes the load
+# off the port's driver, and one more every 50 um of M5 keeps the clock
+# slew under 50 ps at little delay.
+step "Repeating the clock pin wires"
+set dbu [$block getDefUnits]
+set repeater_pitch [expr {50 * $dbu}]
+foreach port {core_clk smp_clk fab_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set start_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set end_x [expr {$sum_x / [llength $loads]}]
+  set end_y [expr {$sum_y / [llength $loads]}]
+  set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set repeaters [expr {max(1, int(ceil($length / double($repeater_pitch))))}]
+  puts [format "  %s: %d loads %.1f um from the pin, %d repeaters" $port [llength $loads] \
+    [expr {$length / double($dbu)}] $repeaters]
+  # Insert from the loads back to the pin, down the edge first and then across
+  for {set index [expr {$repeaters - 1}]} {$index >= 0} {incr index -1} {
+    set along [expr {$length * $index / double($repeaters)}]
+    set down [expr {abs($end_y - $start_y)}]
+    if {$along <= $down} {
+      set x $start_x
+      set y [expr {$start_y + ($end_y > $start_y ? $along : -$along)}]
+    } else {
+      set x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * ($along - $down)}]
+      set y $end_y
+    }
+    set name clkpin_${port}_$index
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$net getName] -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    # Find the new buffer by its load, because its name gets a number appended
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $loads 0]]] -filter "direction==output"]
+    set loads [list [get_full_name [get_cells -of_objects $driver]]/A]
+  }
+}
 
 # Find the leaf nets below a clock net, which drive register clock pins
 proc leaf_nets {net} {
@@ -124,6 +194,36 @@ foreach {iterm gated_net} $sram_clocks {
     [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
+# Give the sinks of a mixed net a buffer of their own
+# The tree builder clusters clock gates with registers, so a net can drive
+# both a tree cell and register clock pins. The register pins are moved
+# behind a buffer, so that every net is either trunk (tree cells only) or
+# leaf (sinks only) and can be routed on its own layers.
+step "Splitting mixed clock nets"
+source flow/clock_nets.tcl
+set split 0
+foreach net [lindex [clock_net_classes] 2] {
+  set sinks {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [clock_load_kind $iterm] eq "sink"} {
+      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  incr split
+  set count [llength $sinks]
+  insert_buffer -buffer_cell [expr {$count > 12 ? "BUFx8_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}] \
+    -net [$net getName] -load_pins $sinks \
+    -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+    -buffer_name clksplit_$split -net_name clksplit_${split}_net
+  puts "  [$net getName]: $count sinks moved behind clksplit_$split"
+}
+puts "  $split mixed nets split"
+
 # Time the built tree
 # The constraints are read again so that the port budgets count from the
 # mean clock arrival of the port registers.
@@ -131,65 +231,108 @@ step "Timing the tree"
 read_flow_constraints
 estimate_parasitics -placement
 
-# Find the clock gate above a register clock pin, or free
-proc gate_above {pin} {
+# Find the delay chain nearest above a sink
+# The chain is named by its lowest delay buffer. A sink with no delay
+# buffer above it belongs to no chain.
+proc chain_above {pin} {
   set net [get_nets -of_objects $pin]
-  for {set level 0} {$level < 40} {incr level} {
+  for {set level 0} {$level < 60} {incr level} {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {$driver eq ""} {
-      return free
+      return none
     }
     set cell [get_cells -of_objects $driver]
-    if {[string match ICG* [get_property $cell ref_name]]} {
+    if {[string match delaybuf_* [get_name $cell]]} {
       return [get_full_name $cell]
     }
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    set inputs [get_pins -of_objects $cell -filter "direction==input"]
+    set clock_input [lindex $inputs 0]
+    foreach input $inputs {
+      if {[get_property $input name] in {A CLK}} {
+        set clock_input $input
+      }
+    }
+    set net [get_nets -of_objects $clock_input]
   }
-  return free
+  return none
 }
 
-# Trim the latency balancing of the free registers
-# The tree builder delays the free registers' branch to match the clock
-# gates' branches, but it overestimates the gated branches. Delay buffers
-# are taken off the free branch until the mean arrivals of free and gated
-# registers at SS lie within half a buffer.
-step "Trimming the free branches"
-set buffer_delay 17.6
-set arrivals [::clock_arrival::latencies]
-foreach clock [dict keys $arrivals] {
-  set sums [dict create free 0.0 gated 0.0]
-  set counts [dict create free 0 gated 0]
-  dict for {pin corners} [dict get $arrivals $clock] {
-    set group [expr {[gate_above $pin] eq "free" ? "free" : "gated"}]
-    dict set sums $group [expr {[dict get $sums $group] + [dict get $corners SS] * 1e12}]
-    dict incr counts $group
-  }
-  if {[dict get $counts free] == 0 || [dict get $counts gated] == 0} {
-    continue
-  }
-  set free_mean [expr {[dict get $sums free] / [dict get $counts free]}]
-  set gated_mean [expr {[dict get $sums gated] / [dict get $counts gated]}]
-  set excess [expr {round(($free_mean - $gated_mean) / $buffer_delay)}]
-  puts [format "  %s: free %.1f ps, gated %.1f ps, %d delay buffers to remove" $clock $free_mean $gated_mean \
-    [expr {max(0, $excess)}]]
-  set regs_net [$block findNet ${clock}_regs]
-  if {$excess <= 0 || $regs_net eq "NULL"} {
-    continue
-  }
-  set root [[$regs_net getFirstOutput] getInst]
-  for {set removed 0} {$removed < $excess} {incr removed} {
-    set input_net [[$root findITerm A] getNet]
-    set buffer [[$input_net getFirstOutput] getInst]
-    if {![string match delaybuf_* [$buffer getName]]} {
-      puts "  $clock: no more delay buffers above [$root getName]"
-      break
+# Take delay buffers off the branches that the builder delayed too far
+# The builder pads the early branches with chains of delay buffers to
+# match the latest gated branch, but it overestimates the gated branches,
+# so the padded branches end up to 90 ps later than the branches it left
+# alone. The target is the latest arrival that no chain can lower. Each
+# chain loses one buffer for each 25 ps by which the latest arrival of its
+# sinks at SS exceeds the target, which keeps the insertion delay, and with
+# it the skew, as low as the tree allows. Nested chains move with the
+# chain above them, so the trim is run again on the new arrivals.
+set buffer_delay 25.0
+for {set round 1} {$round <= 3} {incr round} {
+  step "Trimming the delay chains, round $round"
+  set removed_total 0
+  set arrivals [::clock_arrival::latencies]
+  foreach clock [dict keys $arrivals] {
+    set latest [dict create]
+    dict for {pin corners} [dict get $arrivals $clock] {
+      set chain [chain_above $pin]
+      set arrival [expr {[dict get $corners SS] * 1e12}]
+      if {![dict exists $latest $chain] || $arrival > [dict get $latest $chain]} {
+        dict set latest $chain $arrival
+      }
     }
-    set upstream [[$buffer findITerm A] getNet]
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $upstream
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $input_net
+    # Find each chain's length and the lowest latest arrival it can reach
+    set target 0.0
+    set lengths [dict create]
+    dict for {chain last} $latest {
+      set length 0
+      if {$chain ne "none"} {
+        set inst [$block findInst $chain]
+        while {$inst ne "NULL" && [string match delaybuf_* [$inst getName]]} {
+          incr length
+          set upstream [[$inst findITerm A] getNet]
+          set driver [$upstream getFirstOutput]
+          if {$driver eq "NULL" || [llength [$upstream getITerms]] != 2} {
+            break
+          }
+          set inst [$driver getInst]
+        }
+      }
+      dict set lengths $chain [list $last $length]
+      set target [expr {max($target, $last - $length * $buffer_delay)}]
+    }
+    # Remove buffers from the bottom of each chain
+    set removed 0
+    dict for {chain info} $lengths {
+      lassign $info last length
+      set excess [expr {min($length, int(floor(($last - $target) / $buffer_delay + 0.5)))}]
+      set inst [$block findInst $chain]
+      for {set index 0} {$index < $excess} {incr index} {
+        set output_net [[$inst findITerm Y] getNet]
+        set input_net [[$inst findITerm A] getNet]
+        set upstream_driver [$input_net getFirstOutput]
+        foreach load [$output_net getITerms] {
+          if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $input_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr removed
+        if {$upstream_driver eq "NULL" || ![string match delaybuf_* [[$upstream_driver getInst] getName]]} {
+          break
+        }
+        set inst [$upstream_driver getInst]
+      }
+    }
+    puts [format "  %s: target %.1f ps, %d chains, %d delay buffers removed" $clock $target \
+      [expr {[dict size $lengths] - ([dict exists $lengths none] ? 1 : 0)}] $removed]
+    incr removed_total $removed
   }
+  if {$removed_total == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
 
 # Legalize the tree buffers

@@ -44,11 +44,42 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   global_route -end_incremental
 }
 
-# Report and save
+# Repair slew after the hold buffers, then hold once more
+step "Repairing slew after hold"
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -hold -hold_margin 16 -max_passes 20
+detailed_placement
+global_route -end_incremental
+
+# Report on the full set of routes
 step "Reporting"
 check_placement -verbose
-save_stage groute
 estimate_parasitics -global_routing
 report_stage groute
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+
+# Route the clock again in a pass of its own
+# The incremental passes above reroute moved clock nets on the signal
+# layers. Here only the clock nets are routed, with the signal range at M2
+# to M4 for the leaves and the clock range at M5 and M6 for the trunk,
+# which the router gives to clock nets without register pins. The pass
+# replaces the guides of these nets only.
+step "Routing the clock"
+source flow/clock_nets.tcl
+lassign [clock_net_classes] trunk_nets leaf_nets mixed_nets
+puts "Clock nets: [llength $trunk_nets] trunk, [llength $leaf_nets] leaf, [llength $mixed_nets] mixed"
+if {[llength $mixed_nets] > 0} {
+  error "Mixed clock nets: [join [lmap net [lrange $mixed_nets 0 4] {$net getName}] ", "]"
+}
+foreach net [concat $trunk_nets $leaf_nets] {
+  grt::add_net_to_route $net
+}
+set_routing_layers -signal M2-M4 -clock M5-M6
+global_route -verbose
+set_routing_layers -signal M2-M7 -clock M5-M6
+
+# Save
+save_stage groute

@@ -95,9 +95,12 @@ proc load_kind {iterm} {
 
 # Trace each clock from its port
 # A net with any sink among its loads is a leaf, as the global router
-# decides. The port net is trunk whatever it drives.
+# decides, and a net that drives only tree cells is trunk. A net that
+# drives both fails. The tree builder's dummy loads, whose outputs are
+# open, count as neither.
 set clock_nets {}
 set unknown_loads {}
+set mixed_nets {}
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -115,6 +118,7 @@ foreach port $clock_ports {
       continue
     }
     set net_sinks 0
+    set net_cells 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -125,10 +129,15 @@ foreach port $clock_ports {
           incr net_sinks
         }
         repeater - gate {
+          set outputs {}
           foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend pending [$output getNet]
+              lappend outputs [$output getNet]
             }
+          }
+          if {[llength $outputs] > 0} {
+            incr net_cells
+            lappend pending {*}$outputs
           }
         }
         diode {}
@@ -141,6 +150,9 @@ foreach port $clock_ports {
       if {[$other getName] ne $port} {
         lappend unknown_loads "port [$other getName]"
       }
+    }
+    if {$net_sinks > 0 && $net_cells > 0} {
+      lappend mixed_nets [$net getName]
     }
     set class [expr {$net_sinks > 0 && $net ne [$bterm getNet] ? "leaf" : "trunk"}]
     dict set clock_nets $net [dict create clock $port class $class]
@@ -167,6 +179,8 @@ if {[llength $untyped] > 0} {
 verdict [expr {[llength $unknown_loads] == 0}] "every clock load classified" \
   "[llength $unknown_loads] unclassified [join [lrange $unknown_loads 0 4] ", "]"
 verdict [expr {[dict size $clock_nets] > 0}] "clock nets found" "[dict size $clock_nets] nets"
+verdict [expr {[llength $mixed_nets] == 0}] "no net drives tree cells and sinks" \
+  "[llength $mixed_nets] mixed [join [lrange $mixed_nets 0 4] ", "]"
 
 # Measure the routed wire of every clock net
 # Segments below a class's lowest layer that lie within the access distance
