@@ -17,7 +17,7 @@ set_routing_layers -signal M2-M7 -clock M5-M6
 detailed_route \
   -output_drc $build_dir/reports/droute_drc.rpt \
   -drc_report_iter_step 4 \
-  -droute_end_iter 64 \
+  -droute_end_iter 40 \
   -verbose 1
 
 # Check antennas, which the kit's technology LEF does not rule

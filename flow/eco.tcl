@@ -10,7 +10,7 @@ read_flow_constraints
 extract_routed
 report_stage eco_before
 
-# Swap the cells of failing paths to SLVT
+# Swap the cells of paths within 5 ps of failing to SLVT
 # The three flavours share footprints and pins, so the routes stand as they
 # are. Each pass needs one timing update on the extracted parasitics. The
 # swaps stop short of the 28% SLVT ceiling with a margin of 2% of the cells.
@@ -29,9 +29,9 @@ foreach inst [$block getInsts] {
 }
 set slvt_ceiling [expr {int(0.26 * $cells)}]
 set swaps [dict create]
-for {set pass 1} {$pass <= 6} {incr pass} {
+for {set pass 1} {$pass <= 12} {incr pass} {
   set swapped 0
-  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 5]
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]

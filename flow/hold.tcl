@@ -9,7 +9,7 @@
 proc pad_hold_paths {passes {parasitics placement} {setup_reserve 150} {prefix hold_pad}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  set hold_target 10
+  set hold_target 16
   set padded 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -$parasitics
