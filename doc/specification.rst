@@ -337,14 +337,12 @@ prints it as ``FIGURE solve_cycles N``.
 Size
 ----
 
-With ``NUM_ROT`` = 2 the block has 112,370 cells and 15,969 flip-flops at
-synthesis. The figures come from the synthesized netlist of commit e9d40df,
-whose RTL is the frozen RTL of commit c3f4727. The cells were counted by
-unit with ``scripts/count_cells.py`` (``make cells``) and include the eight
-SRAM macros. The flip-flops are the ``DFFHQNx1`` and ``DFFASRHQNx1`` cells
-of the same netlist, counted by unit in the same way. Scan insertion and
-the buffers and hold cells of the physical flow come later and are not in
-these counts.
+With ``NUM_ROT`` = 2 the block has 112,948 cells and 16,112 flip-flops at
+synthesis. The figures come from the synthesized netlist of flow run
+signoff_second (commit 912f188, frozen RTL of commit c3f4727), counted by
+unit with ``scripts/count_cells.py`` (``make cells``), and include the eight
+SRAM macros. Scan insertion and the buffers and hold cells of the physical
+flow come later and are not in these counts.
 
 .. list-table::
    :header-rows: 1
@@ -355,39 +353,39 @@ these counts.
      - Flip-flops
    * - Rotate processors
      - ``qrd_rotate`` x 2
-     - 35,454
-     - 1,774
+     - 36,159
+     - 1,922
    * - Boundary cell
      - ``qrd_boundary``, ``qrd_rsqrt``
-     - 27,528
-     - 2,686
+     - 28,015
+     - 2,672
    * - Sequencer
      - ``qrd_sequencer``
-     - 15,788
-     - 3,619
+     - 15,442
+     - 3,630
    * - Back-substitution
      - ``qrd_backsub``
-     - 12,356
-     - 3,191
+     - 12,461
+     - 3,205
    * - Basis
      - ``qrd_basis``, ``qrd_cmul``, ``qrd_cordic``
-     - 11,437
-     - 1,309
+     - 11,078
+     - 1,288
    * - Capture
      - ``qrd_capture`` with its FIFO and four SRAMs
-     - 4,886
-     - 2,466
+     - 4,899
+     - 2,468
    * - Coefficient links
      - ``qrd_coef_link`` x 2
-     - 2,384
-     - 505
+     - 2,400
+     - 509
    * - Control
      - ``qrd_ahb``, ``qrd_regs``
-     - 1,622
-     - 372
+     - 1,604
+     - 371
    * - NCO
      - ``qrd_nco``
-     - 366
+     - 341
      - 34
    * - Wiring, R SRAMs and top-level reset synchronizers
      - ``qrd_solver`` and ``fluke_qrd`` themselves
@@ -395,11 +393,19 @@ these counts.
      - 13
    * - Total
      -
-     - 112,370
-     - 15,969
+     - 112,948
+     - 16,112
+
+Synthesis keeps every register apart and under its RTL name, so that the
+proof of the netlist against the RTL can pair them. That costs 578 cells
+against a synthesis that merges equal registers (112,370 cells in the CI
+run of commit e9d40df). It also keeps 68 flip-flops that drive nothing,
+because the RTL never reads those bits: the low bits of the rotate
+processors' ``sum_i`` and ``sum_q``, ``forget_low``, ``newton_low`` and
+``control[6][9]``. They are to be narrowed in the RTL at its next change.
 
 The plan first estimated about 52,000 cells. That estimate is corrected
-to the measured count of 112,370 cells with ``NUM_ROT`` = 2. The design was
+to the measured count of 112,948 cells with ``NUM_ROT`` = 2. The design was
 neither padded nor cut to meet it. No logic was added to reach a size, and
 no function or number format of this specification was reduced.
 
@@ -425,8 +431,8 @@ The main contributors are the following.
 - The basis unit has a complex multiplier of two real 24 x 18 multipliers,
   the phasor CORDIC and a tap history of 16 words of 48 bits.
 - The capture FIFO of 8 entries of 256 bits carries each sample and its
-  NCO phase from the sample clock to the core clock. It has 2,098 of the
-  2,466 flip-flops of the capture unit.
+  NCO phase from the sample clock to the core clock. Its 2,048 bits of
+  words are most of the capture unit's 2,468 flip-flops.
 
 Clocking
 --------

@@ -12,6 +12,7 @@ MODULE_RE = re.compile(r"^\s*module\s+(\\\S+|\w+)\s*\(")
 ENDMODULE_RE = re.compile(r"^\s*endmodule\b")
 INSTANCE_RE = re.compile(r"^\s*(\\\S+|\w+)\s+(\\\S+|[\w$]+)\s*\($")
 BUFFER_RE = re.compile(r"^(BUF|HB|TIE)")
+FLOP_RE = re.compile(r"^(DFF|SDF)")
 
 
 def plain(name):
@@ -49,16 +50,20 @@ def count(modules, module, memo):
         return memo[module]
     cells = 0
     logic = 0
+    flops = 0
     for cell_type in modules[module]:
         if cell_type in modules:
-            sub_cells, sub_logic = count(modules, cell_type, memo)
+            sub_cells, sub_logic, sub_flops = count(modules, cell_type, memo)
             cells += sub_cells
             logic += sub_logic
+            flops += sub_flops
         else:
             cells += 1
             if not BUFFER_RE.match(cell_type):
                 logic += 1
-    memo[module] = (cells, logic)
+            if FLOP_RE.match(cell_type):
+                flops += 1
+    memo[module] = (cells, logic, flops)
     return memo[module]
 
 
@@ -76,7 +81,7 @@ def main():
     memo = {}
 
     # Sum the copies of each module, own cells and cells below
-    units = defaultdict(lambda: [0, 0, 0, 0])
+    units = defaultdict(lambda: [0, 0, 0, 0, 0])
     instance_count = defaultdict(int)
 
     def walk(module):
@@ -91,20 +96,21 @@ def main():
         own = sum(1 for cell_type in modules[module] if cell_type not in modules)
         own_logic = sum(1 for cell_type in modules[module]
                         if cell_type not in modules and not BUFFER_RE.match(cell_type))
-        cells, logic = count(modules, module, memo)
+        cells, logic, flops = count(modules, module, memo)
         unit = units[unit_name(module)]
         unit[0] += copies
         unit[1] += own * copies
         unit[2] += own_logic * copies
         unit[3] += cells * copies
+        unit[4] += flops * copies
 
-    total, total_logic = count(modules, args.top, memo)
-    print(f"{'Unit':<22} {'Copies':>6} {'Own cells':>10} {'Logic':>8} {'With lower units':>17}")
+    total, total_logic, total_flops = count(modules, args.top, memo)
+    print(f"{'Unit':<22} {'Copies':>6} {'Own cells':>10} {'Logic':>8} {'With lower units':>17} {'Flip-flops':>11}")
     for name in sorted(units, key=lambda name: -units[name][3]):
-        copies, own, own_logic, cells = units[name]
-        print(f"{name:<22} {copies:>6} {own:>10} {own_logic:>8} {cells:>17}")
-    print(f"{'Total':<22} {'':>6} {total:>10} {total_logic:>8}")
-    print("Logic leaves out buffers and tie cells.")
+        copies, own, own_logic, cells, flops = units[name]
+        print(f"{name:<22} {copies:>6} {own:>10} {own_logic:>8} {cells:>17} {flops:>11}")
+    print(f"{'Total':<22} {'':>6} {total:>10} {total_logic:>8} {'':>17} {total_flops:>11}")
+    print("Logic leaves out buffers and tie cells. Flip-flops count every DFF and SDF cell, with lower units.")
 
     # Weigh the rotate processor count against the mission size
     num_rot = None
