@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 	FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 # The project's own sign-off checks
-OWN_CHECKS := check-scan-shift check-reset-x check-reset-edge check-grade check-clock-layers check-clock check-cells
+OWN_CHECKS := check-scan-shift check-reset-x check-reset-edge check-grade check-clock-layers clock-report check-clock check-cells
 
 .PHONY: all ci ci-flow signoff-fast early signoff $(OWN_CHECKS) grade synth floorplan pdn scan place cts-tree cts groute droute eco cells check-floorplan image routed-image clean-flow FORCE
 

@@ -3,8 +3,102 @@ Integration notes
 
 ``fluke_qrd`` is one of four solvers on the chip, one for each pair of
 transmit chains. Each copy is a flat hard block with its own three clocks,
-three resets and AHB-Lite slave. This document tells you what the chip top
-must provide and what it can expect at the block's edge.
+three resets and AHB-Lite slave, one supply, and a timing model, abstract
+and netlist of its own. The chip top places the four copies, joins their
+supply pins to the chip grid, builds the clock trees to their clock pins and
+meets the port budgets below.
+
+Figures marked with a run name come from that run's record in ``runs/``.
+Figures said to come from the routed database of run signoff_first were
+measured on that database (RTL d115ee9, which has no ``pim_nco_sync`` port
+yet) with the scripts named beside them. They will change with the final
+routed database.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 162.054 x 226.876 um (36,766 um2), fixed at RTL
+freeze. Its origin is the south-west corner. Signal pins are on the edges,
+on M4 on the west and east edges and on M5 on the south and north edges,
+each on a track of its layer. Each interface has one edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge and layer
+     - Pins
+     - Span along the edge (um)
+   * - Actuator link
+     - ``act_*``
+     - West, M4
+     - 202
+     - 113.5 to 178.1 from the south
+   * - Observation and residual
+     - ``obs_*``, ``res_*``
+     - South, M5
+     - 65
+     - 20.1 to 41.9 from the west
+   * - PIM link
+     - ``pim_*``
+     - East, M4
+     - 43
+     - 104.5 to 150.8 from the south
+   * - AHB-Lite, interrupt, clocks, resets and scan
+     - ``ahb_*``, ``irq``, ``*_clk``, ``*_rst_n``, ``scan_*``
+     - North, M5
+     - 134
+     - 13.3 to 160.0 from the west
+
+The spans are those of the routed database of run signoff_first, which
+has 42 PIM pins without ``pim_nco_sync``. The placement rules that give them are fixed: the actuator pins lie in the upper
+half of the west edge, the observation and residual pins within the western
+0.6 of the south edge, and the PIM pins on the east edge above the R SRAMs.
+Most AHB-Lite pins lie between 19 and 34 um from the west, next to
+``fab_rst_n`` (32.1 um) and ``fab_clk`` (35.4 um). ``core_clk`` is at
+135.5 um and ``smp_clk`` at 44.7 um (run signoff_first).
+
+The abstract obstructs M1 to M8 over the whole outline. The chip top routes
+no signal over the block, and reaches every pin from outside the outline.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``. Its grid is an M8 and M9
+mesh over M1 and M2 rails and M7 straps, and its pins are the M9 straps
+themselves. They run north to south over the height of the block, 1.6 um
+wide, on a pitch of 10.8 um for each net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 pins
+     - Left edges (um from the west, R0)
+   * - ``VDD``
+     - 15
+     - 8.38 + 10.8 k, k = 0 to 14
+   * - ``VSS``
+     - 15
+     - 2.98 + 10.8 k, k = 0 to 14
+
+M9 is the top routing layer of the kit, so the chip grid joins the block on
+M9 itself. Run the chip's M9 straps of each net over the block exactly on
+these pins, so that every pin becomes part of a chip strap, and feed them
+outside the outline from the chip's M8 and from the bumps. Keep the chip's
+M8 off the block, where the abstract obstructs it. In a mirrored copy the
+pins move with the mirror (see Placing four copies).
+
+IR drop
+-------
+
+The block takes 3% of the supply on each rail as its own static drop,
+measured with ideal supplies on its M9 pins and 3 mW on each of its eight
+SRAMs. Sign-off of run signoff_first passed that limit. The chip grid's
+drop from the bumps to the block's pins comes on top of it, so the chip
+grid must keep its own drop at each copy's pins within the chip's limit
+less those 3%.
 
 Clocks
 ------
@@ -23,17 +117,54 @@ Clocks
    * - ``smp_clk``
      - 491.52 MHz (2.0345 ns)
      - 50 / 8 ps
-     - Asynchronous; the actuator, observation receiver and canceller use it
+     - Asynchronous to the others, shared with the actuator, the
+       observation receiver and the canceller
    * - ``fab_clk``
      - 300 MHz (3.333 ns)
      - 80 / 8 ps
-     - Asynchronous; the AHB-Lite fabric clock
+     - Asynchronous to the others, the AHB-Lite fabric clock
 
 Every crossing inside the block is a two-flop synchronizer, a
-request-and-acknowledge handshake or a Gray-pointer FIFO, and each is bounded
+request-and-acknowledge handshake or a Gray-pointer FIFO. Each is bounded
 in the SDC by ``set_max_delay -ignore_clock_latency`` of at most one core
-period with hold cut. You need no constraint between the three clocks at the
+period, with hold cut. You need no constraint between the three clocks at the
 chip level beyond declaring them asynchronous.
+
+Each clock has its own tree inside the block, from its pin to the register
+and SRAM clock pins. Balance the chip tree at each copy's clock pin against
+the insertion delay below. It is the late arrival of the active edge at the
+block's sinks, from the pin, with the grade's derates and the extracted
+parasitics of each corner, as ``scripts/check_clock.tcl`` reports it
+(mean, with the earliest and latest sink in brackets). The figures are
+those of the routed database of run signoff_first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 13,207
+     - 582.6 (528.0 to 646.9)
+     - 430.8 (382.6 to 477.8)
+     - 345.8 (302.0 to 383.4)
+   * - ``smp_clk``
+     - 2,551
+     - 328.6 (280.8 to 352.1)
+     - 235.1 (196.8 to 252.8)
+     - 184.7 (151.7 to 202.2)
+   * - ``fab_clk``
+     - 275
+     - 184.4 (179.5 to 191.8)
+     - 130.5 (127.0 to 134.3)
+     - 101.2 (98.2 to 104.0)
+
+The timing models already contain these latencies in their arcs, so the
+chip's own timing with the models needs no further clock latency for the
+block.
 
 In scan shift (mode ``shift``) every clock runs at 100 MHz with ``scan_en``
 and ``scan_mode`` held at 1.
@@ -44,21 +175,48 @@ Resets
 Each reset is active low, may be asserted asynchronously, and is
 synchronized inside the block in its own clock in both directions. The
 logic behind it enters reset at the second edge after the assertion and
-leaves it at the fourth edge after the release, so a reset pulse must last
-at least two edges, and the clock must run for at least four edges after
-the release before the domain takes transfers. The effect of each reset
-alone is given in the interface specification (Resets); in short, a core
-reset aborts and clears the solver, a sample reset aborts a capture and
-makes the links resend, and a fabric reset returns the registers to their
-defaults without disturbing a solve.
+leaves it at the fourth edge after the release, so the clock must run while
+the reset is asserted, a reset pulse must last at least two edges, and the
+domain takes transfers from the fifth edge after the release. No port takes
+a transfer while the logic behind it is in reset.
 
-Port timing
------------
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect alone
+   * - ``core_rst_n``
+     - Aborts a capture and solve, clears both coefficient sets and both
+       links, and clears R in a pass of 70 core cycles after the release.
+       The PIM link then sends a set of zeros. AHB accesses to core
+       registers get ERROR until the core is ready again, about 80 core
+       cycles and three fabric cycles after the release.
+   * - ``smp_rst_n``
+     - Aborts a capture in progress, restarts the NCO phase and resets the
+       capture FIFO and both link FIFOs. After the release the actuator link
+       sends its last set again from word 0 and the PIM link sends zeros. A
+       solve of a capture already in the core goes on.
+   * - ``fab_rst_n``
+     - Returns the registers to their reset values and drops ``irq``. A
+       capture or solve in progress goes on with the configuration that it
+       started with.
+
+The resets need no order of release. Each half of an asynchronous FIFO
+leaves reset only after it has seen the other half's reset, and the
+configuration is copied again to the core and sample clocks after every
+release. Triggers are refused until both copies are done
+(``CONFIG_PENDING`` reads 1 until then) and the canceller has taken the set
+of zeros that follows a core or sample reset. At power-up, hold all three
+resets with their clocks running and release them in any order. The full
+rules are in the interface specification (Resets).
+
+Port budgets
+------------
 
 Every input of the data interfaces is registered at the block's edge and
 every output comes from a flip-flop, so the budgets below are what the chip
 top must meet outside the block. Budgets count from the mean clock arrival
-at the port registers.
+at the port registers. The minimum delay outside is 0 for every port.
 
 .. list-table::
    :header-rows: 1
@@ -67,22 +225,32 @@ at the port registers.
      - Edge
      - Clock
      - External input / output delay
+     - Left inside the block
    * - Actuator link (``act_*``)
      - West
      - smp
      - 1.32 ns / 1.32 ns
+     - 0.7145 ns
    * - Observation and residual (``obs_*``, ``res_*``)
      - South
      - smp
-     - 0.92 ns
+     - 0.92 ns in
+     - 1.1145 ns
    * - PIM link (``pim_*``)
      - East
      - smp
      - 0.81 ns / 0.81 ns
+     - 1.2245 ns
    * - AHB-Lite (``ahb_*``) and ``irq``
      - North
      - fab
      - 1.67 ns / 1.67 ns
+     - 1.663 ns
+   * - Resets (``*_rst_n``)
+     - North
+     - asynchronous
+     - none
+     - 1.111 ns from the pin to every synchronizer
 
 The actuator drives ``act_basis`` and ``act_sample`` straight from its basis
 pipeline, so about 0.71 ns of the sample period is left inside the block for
@@ -93,23 +261,30 @@ The coefficient links are valid/ready. ``act_coef_ready`` and
 ``pim_coef_ready`` steer only the link's own output register, so a receiver
 that asserts ready combinationally from valid is supported.
 
-Power
------
+NCO phase for the canceller
+---------------------------
 
-The block has one supply, ``VDD`` and ``VSS``, on an M8 and M9 mesh that the
-chip top joins from above. Signals use M1 to M7. The static IR drop inside
-the block must stay within 3% of the supply with 3 mW on each of the eight
-SRAMs, since the capture and the forgetting-factor pass run together. Run
-signoff_first met that limit with ideal supplies on the block's M9 pins.
-The chip's own drop adds to the block's, so the chip top must leave that
-share.
+The PIM coefficients are solved in the phase reference of the block's NCO,
+so the canceller must run its own NCO in step with it. ``pim_nco_sync`` is a
+flip-flop output in the sample clock, on the east edge with the PIM link.
+At every edge at which it is high, the sample presented at that edge has NCO
+phase zero, and the phase then advances by ``NCO_FREQ`` at each edge. The
+canceller must restart its NCO from zero at every sample that
+``pim_nco_sync`` marks, with the same frequency word that software writes to
+``NCO_FREQ``.
+
+``pim_nco_sync`` is high while the sample reset is asserted and for the
+first sample after it, and for one cycle when a new ``NCO_FREQ`` takes
+effect, which happens only between captures. Its budget is that of the PIM
+link (0.81 ns outside). Route it with the PIM link, so that the canceller
+sees it at the same sample-clock edge as the block.
 
 Scan
 ----
 
 The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, each
 within one clock domain, stitched after synthesis. ``scan_en`` shifts and
-opens every clock gate; ``scan_mode`` bypasses the reset synchronizers and
+opens every clock gate. ``scan_mode`` bypasses the reset synchronizers and
 holds the SRAM write enables off.
 
 Chains are ordered by location within each clock. ASAP7's scan flip-flop
@@ -119,11 +294,78 @@ chain's length in cycles, inverted if that length is odd.
 ``scripts/scan_shift.sh`` gives each chain's length and polarity for a
 netlist.
 
+Placing four copies
+-------------------
+
+Any of the four orientations can be used. R0 and MX keep the actuator link
+on the west edge, MY and R180 put it on the east. MX and R180 put the
+AHB-Lite pins on the south edge. Choose each copy's orientation so that its
+actuator link faces its actuator.
+
+The block's pins stand on the M4 and M5 tracks of the platform (pitch
+0.048 um, offset 0.012 um from the origin). A copy placed as drawn keeps
+them on the chip's tracks when its origin lies on a multiple of 0.048 um in
+x and y, with the chip's tracks at the same offset from a die origin at
+0, 0. A mirror moves the pins by the outline's remainder on that pitch,
+because neither side of the outline is a whole number of pitches. Give the
+lower-left corner of each placed outline these offsets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - x modulo 0.048 um
+     - y modulo 0.048 um
+   * - R0
+     - 0
+     - 0
+   * - MY
+     - 0.018
+     - 0
+   * - MX
+     - 0
+     - 0.044
+   * - R180
+     - 0.018
+     - 0.044
+
+``place_macro`` without ``-exact`` moves a copy to the nearest such
+corner. Placed so at 20 um and 250 um in a trial top with the abstract of
+the routed database of run signoff_first, every one of the 443 signal pins
+of each orientation stood on a track, while with ``-exact`` at the same
+corners none did.
+
+In MY and R180 the M9 supply pins move too. ``VDD`` then has its left edges
+at 0.874 + 10.8 k um and ``VSS`` at 6.274 + 10.8 k um from the copy's
+western side, so the chip's M9 straps over a mirrored copy run on a
+different offset from those over an unmirrored one.
+
+Keep-outs:
+
+- No chip routing on M1 to M8 over the outline, and on M9 only the supply
+  straps that land on the block's pins.
+- No chip cells inside the outline. Leave a placement halo along each edge
+  that carries pins, wide enough for the chip's pin buffers and the wires to
+  them. Keep the west halo small, because the actuator link has only
+  0.71 ns inside the block and the actuator's drivers must sit close to it.
+- Leave each copy's supply pins reachable from the chip's M8 and bumps on
+  all four sides.
+
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views/`` from the final
-database, each in an OpenROAD session of its own.
+database, each in an OpenROAD session of its own. Every view except the GDS
+names in its first line the commit (with ``-dirty`` for a checkout with
+changes) and the run that made it. Give the run a name with ``RUN``:
+
+.. code-block:: text
+
+    make views RUN=NAME
+    make views-compare clock-report RUN=NAME
+
+``VIEWS_ODB`` and ``VIEWS_DIR`` write views of another database into another
+folder. The views are written again when the commit or the run changes.
 
 .. list-table::
    :header-rows: 1
@@ -138,14 +380,162 @@ database, each in an OpenROAD session of its own.
    * - ``fluke_qrd_func.sdc``
      - The functional constraints as read on the block
    * - ``fluke_qrd_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing model for each corner, with the extracted parasitics
+     - Timing model for each corner, with the extracted parasitics and the
+       long-life grade's derates
    * - ``fluke_qrd_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - Extracted parasitics; ASAP7 has one rule set, so the three agree
+     - Extracted parasitics. ASAP7 has one rule set, so the three agree
+   * - ``fluke_qrd.pins.rpt``
+     - The check of the views: the pins of the abstract and the models
+       against the netlist, and the abstract against the pin plan, the
+       obstructions on M1 to M7 and the M9 supply pins
+   * - ``fluke_qrd_compare.rst``
+     - The models against the block's own timing at SS and FF
+       (``make views-compare``)
+   * - ``fluke_qrd_clock_layers.rpt``
+     - Routed clock length per layer, trunk and leaf, for each clock, ending
+       with the judgement of trunk wire below M5 (``make clock-report``)
 
-Place the block with its origin on the M4 and M5 track grid (a multiple of
-0.048 um), join ``VDD`` and ``VSS`` on its M9 pins, and keep the top's M8
-off the block. The timing models are written without input driving cells,
-because the model would otherwise count the clock port's driver into
-every arc, and without derates. Apply the long-life grade's derates to the
-block's arcs at the chip top. Views written from a database that is not
-routed carry estimated parasitics only.
+Each model is written in a session of its own corner, from the functional
+constraints without input driving cells, because the model would otherwise
+count the clock pin's driver into every arc. The models carry the grade's
+derates (cells 1.11 late and 0.95 early, nets 1.05 and 0.95, the SRAMs 1.16
+and 0.90), so exclude their cell from the chip's own cell derate, for
+example with ``set_timing_derate -cell_delay 1.0`` on their library cells.
+The clock uncertainty is not in the models. Views written from a database
+that is not routed carry estimated parasitics only.
+
+A model has one clock-to-output delay for each output, the late one, which
+also serves hold at the chip top. The block's early clock-to-output is
+shorter, as the comparison below shows, so hold at the chip top on the
+model side is optimistic by that difference. Check hold on the block's
+outputs with the netlist and its SPEF, or leave that margin at the
+receiving registers.
+
+``make views-compare`` times one port of each interface on the model, in
+a top of the block's ports, and on the block itself with its SPEF, each
+corner in a session of its own, with a delay of 0 at the port, a load of
+5 fF on outputs and no clock uncertainty. On the routed database of run
+signoff_first it gave, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - Model SS
+     - Block SS
+     - Model FF
+     - Block FF
+   * - ``act_basis[0]``
+     - setup
+     - -30.7
+     - -30.7
+     - -36.9
+     - -36.9
+   * - ``act_basis[0]``
+     - hold
+     - 119.4
+     - 120.0
+     - 89.0
+     - 89.1
+   * - ``act_coef_data[0]``
+     - clock to output, late
+     - 394.0
+     - 379.9
+     - 230.0
+     - 223.8
+   * - ``act_coef_data[0]``
+     - clock to output, early
+     - 388.4
+     - 307.0
+     - 230.0
+     - 184.8
+   * - ``obs_sample[0]``
+     - setup
+     - 20.3
+     - 20.3
+     - -18.5
+     - -18.5
+   * - ``obs_sample[0]``
+     - hold
+     - 74.4
+     - 74.8
+     - 69.2
+     - 69.7
+   * - ``pim_coef_ready``
+     - setup
+     - 236.6
+     - 236.6
+     - 116.1
+     - 116.1
+   * - ``pim_coef_ready``
+     - hold
+     - 40.8
+     - 43.3
+     - 46.0
+     - 46.5
+   * - ``pim_coef_data[0]``
+     - clock to output, late
+     - 451.3
+     - 446.0
+     - 282.8
+     - 280.5
+   * - ``pim_coef_data[0]``
+     - clock to output, early
+     - 449.9
+     - 368.2
+     - 282.4
+     - 235.0
+   * - ``ahb_haddr[2]``
+     - setup
+     - 298.7
+     - 299.0
+     - 151.3
+     - 151.3
+   * - ``ahb_haddr[2]``
+     - hold
+     - 45.8
+     - 47.2
+     - 36.0
+     - 36.3
+   * - ``ahb_hrdata[0]``
+     - clock to output, late
+     - 268.4
+     - 261.1
+     - 151.8
+     - 148.1
+   * - ``ahb_hrdata[0]``
+     - clock to output, early
+     - 268.1
+     - 209.7
+     - 150.9
+     - 120.4
+   * - ``core_rst_n``
+     - setup (recovery)
+     - -252.0
+     - 209.8
+     - -168.8
+     - 113.9
+
+Setup, hold and the late clock-to-output of the model follow the block
+within 0.5 ps, 2.5 ps and 15 ps, the last on the safe side for setup. The
+model's early clock-to-output is its late one, 30 to 82 ps above the
+block's. The reset's arc in the model is measured against the core clock's
+arrival at the reset synchronizers, while the block's constraint bounds the
+reset without clock latency (``set_max_delay -ignore_clock_latency``), so
+the two differ by that latency. Time the resets at the chip top as
+asynchronous, against the bound in Port budgets.
+
+Open items
+----------
+
+- The block is not signed off yet. ``signoff/pending`` lists what is open,
+  and run signoff_first gives the figures of the first full run.
+- Every figure above from run signoff_first is to be refreshed from the
+  final routed database: the pin spans, the insertion delays and the model
+  comparison. The database of run signoff_first has no ``pim_nco_sync`` pin.
+- The block's own IR drop figure is given as the 3% limit that sign-off
+  passed, not as a measured value.
+- ``make clock-report`` on the routed database of run signoff_first finds
+  164.3 um of trunk wire below M5, so the report fails until the final
+  routed database has none.

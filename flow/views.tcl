@@ -13,6 +13,22 @@ proc step {text} {
   puts "== $text ([expr {[clock seconds] - $start}] s)"
 }
 
+# Name the commit and run in the first line of a view
+proc mark_view {file_name opening {closing ""}} {
+  foreach name {COMMIT RUN} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "$name is not set: write the views with make"
+    }
+  }
+  set file [open $file_name]
+  set text [read $file]
+  close $file
+  set file [open $file_name w]
+  puts $file "$opening [file tail $file_name] of commit $::env(COMMIT), run $::env(RUN)$closing"
+  puts -nonewline $file $text
+  close $file
+}
+
 # Read the database, and return 1 if its signal nets are routed
 proc read_block {} {
   step "Reading $::env(ODB)"
@@ -44,10 +60,69 @@ proc read_corner {corner} {
   read_liberty $folder/fakeram7_128x64.lib
 }
 
-# Collect the ports of the netlist as {name direction}, one entry per bit
-proc netlist_ports {file_name} {
+# Read the grade's derates as {{cell|net early|late master} factor}, where
+# an empty master stands for every cell
+proc grade_derates {file_name} {
+  set derates {}
+  set file [open $file_name]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([0-9.]+)(?:\s+\[get_lib_cells\s+\*/(\S+)\])?\s*$} $line -> side kind factor master]} {
+      dict set derates [list $kind $side $master] $factor
+    }
+  }
+  close $file
+  foreach key {{cell early {}} {cell late {}} {net early {}} {net late {}}} {
+    if {![dict exists $derates $key]} {
+      error "$file_name gives no [lindex $key 1] [lindex $key 0] derate"
+    }
+  }
+  return $derates
+}
+
+# Scale the delays of an SDF file, early by the early derate and late by
+# the late one
+# The flat netlist has the hierarchy in its instance names. write_sdf
+# escapes their dividers, and read_sdf then finds none of those instances,
+# so the dividers are written unescaped for read_sdf -unescaped_dividers.
+proc derate_sdf {input_name output_name derates} {
+  set input [open $input_name]
+  set output [open $output_name w]
+  set master ""
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    set line [string map {\\/ /} $line]
+    if {[regexp {^\s*\(CELLTYPE\s+"([^"]*)"\)} $line -> master]} {
+      if {![dict exists $derates [list cell late $master]]} {
+        set master ""
+      }
+    } elseif {[regexp {\((IOPATH|INTERCONNECT)\s} $line -> kind]} {
+      set key [expr {$kind eq "IOPATH" ? [list cell $master] : [list net {}]}]
+      set early [dict get $derates [linsert $key 1 early]]
+      set late [dict get $derates [linsert $key 1 late]]
+      set text ""
+      while {[regexp -indices {\(([-0-9.]+)::([-0-9.]+)\)} $line match min max]} {
+        append text [string range $line 0 [expr {[lindex $match 0] - 1}]]
+        append text [format "(%.4f::%.4f)" \
+          [expr {[string range $line {*}$min] * $early}] [expr {[string range $line {*}$max] * $late}]]
+        set line [string range $line [expr {[lindex $match 1] + 1}] end]
+      }
+      set line "$text$line"
+      incr scaled
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {$scaled == 0} {
+    error "$input_name has no delay to derate"
+  }
+  puts "Derated $scaled delay lines"
+}
+
+# Collect the port declarations of the netlist as {direction msb lsb name}
+proc netlist_declarations {file_name} {
   global design
-  set ports {}
+  set declarations {}
   set file [open $file_name]
   set inside 0
   while {[gets $file line] >= 0} {
@@ -56,16 +131,26 @@ proc netlist_ports {file_name} {
     } elseif {$inside && [regexp {^\s*endmodule} $line]} {
       break
     } elseif {$inside && [regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^\s;]+)\s*;} $line -> direction msb lsb name]} {
-      if {$msb eq ""} {
-        dict set ports $name $direction
-      } else {
-        for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
-          dict set ports "$name\[$bit\]" $direction
-        }
-      }
+      lappend declarations [list $direction $msb $lsb $name]
     }
   }
   close $file
+  return $declarations
+}
+
+# Collect the ports of the netlist as {name direction}, one entry per bit
+proc netlist_ports {file_name} {
+  set ports {}
+  foreach declaration [netlist_declarations $file_name] {
+    lassign $declaration direction msb lsb name
+    if {$msb eq ""} {
+      dict set ports $name $direction
+    } else {
+      for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+        dict set ports "$name\[$bit\]" $direction
+      }
+    }
+  }
   return $ports
 }
 
@@ -94,6 +179,142 @@ proc lef_pins {file_name} {
   }
   close $file
   return $pins
+}
+
+# Collect the outline, the pin shapes as {layer x1 y1 x2 y2} and the
+# obstruction shapes per layer of an abstract
+proc lef_geometry {file_name} {
+  set size {}
+  set pins {}
+  set obstructions {}
+  set file [open $file_name]
+  set pin ""
+  set inside_obstructions 0
+  set layer ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      set size [list $width $height]
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      dict set pins $pin {}
+    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set inside_obstructions 1
+    } elseif {$inside_obstructions && [regexp {^\s*END\s*$} $line]} {
+      set inside_obstructions 0
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {[regexp {^\s*RECT\s+(?:MASK\s+\d+\s+)?(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      if {$pin ne ""} {
+        dict lappend pins $pin [list $layer $x1 $y1 $x2 $y2]
+      } elseif {$inside_obstructions} {
+        dict incr obstructions $layer
+      }
+    }
+  }
+  close $file
+  return [list $size $pins $obstructions]
+}
+
+# Hold an abstract to the pin plan, the obstructions over the signal
+# layers and the supply pins, and return the count of faults
+# The plan is that of constrain_pins: the actuator link on the upper half
+# of the west edge, observation and residual on the south edge up to 0.6 of
+# the width, the PIM link on the east edge and the rest on the north edge.
+# Pins on the west and east edges are on M4, the others on M5.
+proc check_abstract {file_name} {
+  lassign [lef_geometry $file_name] size pins obstructions
+  if {[llength $size] != 2} {
+    puts "[file tail $file_name]: FAIL, no outline"
+    return 1
+  }
+  lassign $size width height
+  set plan {
+    act_* {west M4} obs_* {south M5} res_* {south M5} pim_* {east M4}
+    ahb_* {north M5} irq {north M5} *_clk {north M5} *_rst_n {north M5} scan_* {north M5}
+  }
+  set tolerance 0.001
+  set faults 0
+
+  # Pins on their edges and layers
+  set misplaced {}
+  set counted 0
+  dict for {name shapes} $pins {
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    incr counted
+    set wanted {}
+    foreach {pattern edge_layer} $plan {
+      if {[string match $pattern $name]} {
+        set wanted $edge_layer
+        break
+      }
+    }
+    if {$wanted eq ""} {
+      lappend misplaced "$name is in no pin group"
+      continue
+    }
+    lassign $wanted edge wanted_layer
+    if {[llength $shapes] == 0} {
+      lappend misplaced "$name has no shape"
+    }
+    foreach shape $shapes {
+      lassign $shape layer x1 y1 x2 y2
+      set x [expr {($x1 + $x2) / 2.0}]
+      set y [expr {($y1 + $y2) / 2.0}]
+      set on_edge [dict get [list \
+        west [expr {abs($x1) < $tolerance && $y >= $height / 2}] \
+        east [expr {abs($x2 - $width) < $tolerance}] \
+        south [expr {abs($y1) < $tolerance && $x <= 0.6 * $width}] \
+        north [expr {abs($y2 - $height) < $tolerance}]] $edge]
+      if {!$on_edge || $layer ne $wanted_layer} {
+        lappend misplaced "$name on $layer at $x1 $y1, planned on the $edge edge on $wanted_layer"
+        break
+      }
+    }
+  }
+  if {[llength $misplaced] == 0} {
+    puts "[file tail $file_name]: $counted pins on their planned edges and layers"
+  } else {
+    puts "[file tail $file_name]: FAIL, [llength $misplaced] of $counted pins off the plan"
+    foreach fault [lrange $misplaced 0 9] {
+      puts "  $fault"
+    }
+    incr faults [llength $misplaced]
+  }
+
+  # Obstructions over every signal layer
+  set open_layers {}
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    if {![dict exists $obstructions $layer]} {
+      lappend open_layers $layer
+    }
+  }
+  if {[llength $open_layers] == 0} {
+    puts "[file tail $file_name]: obstructions on M1 to M7"
+  } else {
+    puts "[file tail $file_name]: FAIL, no obstruction on $open_layers"
+    incr faults [llength $open_layers]
+  }
+
+  # Supply pins on M9, where the chip grid joins them
+  foreach supply {VDD VSS} {
+    set count 0
+    if {[dict exists $pins $supply]} {
+      foreach shape [dict get $pins $supply] {
+        if {[lindex $shape 0] eq "M9"} {
+          incr count
+        }
+      }
+    }
+    if {$count > 0} {
+      puts "[file tail $file_name]: $supply has $count M9 pin shapes"
+    } else {
+      puts "[file tail $file_name]: FAIL, $supply has no M9 pin shape"
+      incr faults
+    }
+  }
+  return $faults
 }
 
 # Collect the pins of a timing model
@@ -218,6 +439,7 @@ switch $view {
     puts $file [join $output "\n"]
     close $file
     puts "Obstructions left off the supply pin layers: $open_layers"
+    mark_view $lef_file "#"
   }
 
   netlist {
@@ -241,6 +463,7 @@ switch $view {
     puts "Cells without signal pins: [llength $physical]"
     step "Writing the netlist"
     write_verilog -remove_cells $physical $views_dir/$design.v
+    mark_view $views_dir/$design.v "//"
   }
 
   sdc {
@@ -254,6 +477,7 @@ switch $view {
     read_sdc constraints/func.sdc
     step "Writing the constraints"
     write_sdc -no_timestamp $views_dir/${design}_func.sdc
+    mark_view $views_dir/${design}_func.sdc "#"
   }
 
   timing {
@@ -269,10 +493,12 @@ switch $view {
       define_process_corner -ext_model_index 0 $corner
       extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
       write_spef $spef
+      mark_view $spef "//"
       read_spef $spef
     } else {
       step "Estimating parasitics"
       estimate_parasitics -placement -spef_file $spef
+      mark_view $spef "//"
     }
 
     # Time the functional mode without input drivers
@@ -283,6 +509,33 @@ switch $view {
     }
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
+
+    # Annotate the derated delays
+    # write_timing_model sets every derate aside while it builds the model.
+    # Each cell and net delay is therefore written out, scaled by the
+    # grade's derate for its side and cell, and annotated, so that the model
+    # carries the grade. Timing checks keep their library values, as they
+    # do under the derates.
+    step "Annotating the grade's derates"
+    set derates [grade_derates build/grade/grade.sdc]
+    set plain_sdf $views_dir/${design}_$corner.plain.sdf
+    set derated_sdf $views_dir/${design}_$corner.derated.sdf
+    write_sdf -no_timestamp -no_version -digits 4 $plain_sdf
+    derate_sdf $plain_sdf $derated_sdf $derates
+    read_sdf -unescaped_dividers $derated_sdf
+    file delete $plain_sdf $derated_sdf
+
+    # Stop unless every cell delay took its derate
+    # The net count also holds the timing checks between the set and reset
+    # pins of the asynchronous flops, which carry no delay, so only the
+    # cell arcs are judged.
+    sta::redirect_string_begin
+    report_annotated_delay -cell -net
+    set annotation [sta::redirect_string_end]
+    puts $annotation
+    if {![regexp {cell arcs\s+(\d+)\s+(\d+)\s+(\d+)} $annotation -> total annotated missing] || $missing > 0} {
+      error "Not every cell delay took its derate"
+    }
 
     step "Writing the timing model"
     set lib_file $views_dir/${design}_$corner.lib
@@ -324,6 +577,7 @@ switch $view {
     puts -nonewline $file $text
     close $file
     puts "Supply pins and a footprint of $area um2 written into $lib_file"
+    mark_view $lib_file "/*" " */"
   }
 
   check {
@@ -343,13 +597,191 @@ switch $view {
     if {$faults > 0} {
       error "The views differ from the netlist's ports ($faults differences)"
     }
+
+    # Hold the abstract to the floorplan
+    set faults [check_abstract $views_dir/$design.lef]
+    if {$faults > 0} {
+      error "The abstract breaks the floorplan ($faults faults)"
+    }
     set report [open $report_file w]
     puts $report "[dict size $ports] ports in $design.v, $design.lef and the SS, TT and FF models"
+    puts $report "$design.lef: pins on their planned edges and layers, obstructions on M1 to M7, VDD and VSS on M9"
     close $report
   }
 
+  compare {
+    set corner $::env(CORNER)
+    set side $::env(SIDE)
+    set compare_dir $views_dir/compare
+    file mkdir $compare_dir
+
+    # Read the block with its parasitics, or the model in a top of the
+    # block's ports
+    if {$side eq "block"} {
+      read_corner $corner
+      read_block
+      read_spef $views_dir/${design}_$corner.spef
+    } else {
+      step "Reading the $corner model"
+      read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+      read_lef $views_dir/$design.lef
+      read_liberty $views_dir/${design}_$corner.lib
+      set wrapper $compare_dir/${design}_top.v
+      set file [open $wrapper w]
+      set declarations [netlist_declarations $views_dir/$design.v]
+      set names {}
+      foreach declaration $declarations {
+        lappend names [lindex $declaration 3]
+      }
+      puts $file "module ${design}_top ([join $names ", "]);"
+      set connections {}
+      foreach declaration $declarations {
+        lassign $declaration direction msb lsb name
+        puts $file [expr {$msb eq "" ? "  $direction $name;" : "  $direction \[$msb:$lsb\] $name;"}]
+        lappend connections ".$name\($name\)"
+      }
+      puts $file "  $design block ([join $connections ", "]);"
+      puts $file "endmodule"
+      close $file
+      read_verilog $wrapper
+      link_design ${design}_top
+    }
+
+    # Read the functional constraints without port delays, drivers and
+    # loads, as write_timing_model does. The scan ports are left out too,
+    # because scan.tcl would find every clock of the model behind each of
+    # them. The model carries the grade's derates, so they are taken off
+    # its side. Clock uncertainty is taken off both sides, so that the
+    # figures are the arcs alone.
+    set port_commands {set_input_delay set_output_delay set_driving_cell set_load get_fanout get_fanin}
+    foreach command $port_commands {
+      rename $command functional_$command
+      proc $command {args} {}
+    }
+    read_sdc constraints/func.sdc
+    foreach command $port_commands {
+      rename $command {}
+      rename functional_$command $command
+    }
+    if {$side eq "model"} {
+      unset_timing_derate
+    }
+    set_propagated_clock [all_clocks]
+    set_clock_uncertainty 0 [all_clocks]
+
+    # Give each compared port a delay of 0 at its clock
+    set compared {
+      Actuator act_basis[0] smp_clk
+      Actuator act_coef_data[0] smp_clk
+      Observation obs_sample[0] smp_clk
+      PIM pim_coef_ready smp_clk
+      PIM pim_coef_data[0] smp_clk
+      AHB-Lite ahb_haddr[2] fab_clk
+      AHB-Lite ahb_hrdata[0] fab_clk
+      Reset core_rst_n core_clk
+    }
+    foreach {interface name clock} $compared {
+      set port [get_ports $name]
+      if {[get_property $port direction] eq "input"} {
+        set_input_delay 0 -clock $clock $port
+      } else {
+        set_output_delay 0 -clock $clock $port
+        set_load 5 $port
+      }
+    }
+
+    # Find setup and hold at each input, and the late and early clock to
+    # output at each output, in ps
+    # Setup is the clock period less the slack, and hold is the negative
+    # hold slack. Each query is read before the next, because a new query
+    # frees the paths of the one before.
+    step "Timing the compared ports"
+    set figures {}
+    foreach {interface name clock} $compared {
+      set port [get_ports $name]
+      set period [get_property [get_clocks $clock] period]
+      if {[get_property $port direction] eq "input"} {
+        foreach {figure delay} {setup max hold min} {
+          set paths [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $delay]
+          if {[llength $paths] == 0} {
+            set value none
+          } else {
+            set slack [get_property [lindex $paths 0] slack]
+            set value [format %.1f [expr {$delay eq "max" ? $period - $slack : -$slack}]]
+          }
+          lappend figures [list $interface $name $clock $figure $value]
+        }
+      } else {
+        foreach {figure delay} {"clock to output, late" max "clock to output, early" min} {
+          set paths [find_timing_paths -to $port -path_delay $delay]
+          if {[llength $paths] == 0} {
+            set value none
+          } else {
+            set points [get_property [lindex $paths 0] points]
+            set value [format %.1f [get_property [lindex $points end] arrival]]
+          }
+          lappend figures [list $interface $name $clock $figure $value]
+        }
+      }
+    }
+    set file [open $compare_dir/${side}_$corner.txt w]
+    foreach row $figures {
+      puts $file $row
+      puts [join $row "  "]
+    }
+    close $file
+  }
+
+  compare_table {
+    # Put the model and block figures side by side
+    set corners {SS FF}
+    set rows {}
+    foreach corner $corners {
+      foreach side {model block} {
+        set file [open $views_dir/compare/${side}_$corner.txt]
+        foreach row [split [string trim [read $file]] "\n"] {
+          lassign $row interface name clock figure value
+          set key [list $interface $name $clock $figure]
+          if {[lsearch -exact $rows $key] < 0} {
+            lappend rows $key
+          }
+          set value_of($key,$side,$corner) $value
+        }
+        close $file
+      }
+    }
+    set table_file $views_dir/${design}_compare.rst
+    set file [open $table_file w]
+    set title "Timing model against the block"
+    puts $file "$title\n[string repeat = [string length $title]]\n"
+    puts $file "Models and parasitics of commit $::env(COMMIT), run $::env(RUN), database $::env(ODB)."
+    puts $file "Each port has a delay of 0 at its clock and the outputs a load of 5 fF."
+    puts $file "Clock uncertainty is left out. Times are in ps. None stands for no timed path,"
+    puts $file "as for hold from a reset, which the constraints cut.\n"
+    puts $file ".. list-table::\n   :header-rows: 1\n"
+    puts $file "   * - Interface\n     - Port\n     - Clock\n     - Figure"
+    foreach corner $corners {
+      puts $file "     - Model $corner\n     - Block $corner"
+    }
+    foreach key $rows {
+      lassign $key interface name clock figure
+      puts $file "   * - $interface\n     - ``$name``\n     - $clock\n     - $figure"
+      foreach corner $corners {
+        foreach side {model block} {
+          set value "missing"
+          if {[info exists value_of($key,$side,$corner)]} {
+            set value $value_of($key,$side,$corner)
+          }
+          puts $file "     - $value"
+        }
+      }
+    }
+    close $file
+    puts "Wrote $table_file"
+  }
+
   default {
-    error "Unknown view $view: give VIEW as lef, netlist, sdc, timing or check"
+    error "Unknown view $view: give VIEW as lef, netlist, sdc, timing, check, compare or compare_table"
   }
 }
 

@@ -96,8 +96,10 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sign-off command
 |---|---|
 | `make ci` | The test command: `signoff run ... --only lock,design,bench,mutants,coverage`, synthesis, floorplan, power grid, scan insertion, global placement, the floorplan and scan check, early sign-off and the grade check. `.ci/run` calls it. |
 | `make synth`, `make place`, `make cts-tree`, `make cts`, `make groute`, `make droute`, `make eco`, `make finish`, `make gds` | Synthesis by ORFS, then the project's own OpenROAD stages, each saving a database under `build/flow/` |
-| `make views` | Hand-off views in `build/views/`: LEF abstract, netlist, SDC, and Liberty and SPEF for SS, TT and FF, each from a session of its own |
-| `make signoff` | Everything to the GDS and the views, then the full `signoff run` and the project's own checks: scan shift, four-state reset, grade settings, clock layers, skew and insertion delay, SLVT share and utilization |
+| `make views` | Hand-off views in `build/views/`: LEF abstract, netlist, SDC, and Liberty and SPEF for SS, TT and FF, each from a session of its own, and their check. `RUN=NAME` names the run in their headers |
+| `make views-compare` | The timing models against the block's own timing at SS and FF, as `build/views/fluke_qrd_compare.rst` |
+| `make clock-report` | Routed clock length per layer as `build/views/fluke_qrd_clock_layers.rpt`, which fails on trunk wire below M5 |
+| `make signoff` | Everything to the GDS and the views, then the full `signoff run` and the project's own checks: scan shift, four-state reset, grade settings, clock layers, the clock report, skew and insertion delay, SLVT share and utilization |
 | `make cells` | Cell count by unit (`build/synth/cells.rpt`) |
 | `python3 model/check_model.py` | Self-checks of the reference model and the schedule |
 | `python3 model/gen_cases.py` | Rewrites `tests/cases/` |
