@@ -463,6 +463,12 @@ of the second review's tests took 4.5 s and 4.0 s.
      - 98.9%
      - 90%
 
+In the sign-off run of run signoff_second (commit 912f188, RTL c3f4727) the
+bench passed 17 of 17 items, coverage and the mutant check passed with 28
+of 30 mutants caught in all modules and 14 of 20 in control logic, and the
+gate-level simulation passed 24 of 24 items: every bench run on the
+synthesized and on the final netlist.
+
 Among the points that no run reaches is the saturation flag of the
 back-substitution products, since no case saturates a product. The
 ``config_race`` run sees the new ``BETA`` take effect at the capture after

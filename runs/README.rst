@@ -156,6 +156,51 @@ standard cell area without tap cells.
      - 0
      - 6 (router); deck markers
      - 19,359
+   * - `place_setup_repair <place_setup_repair.rst>`_
+     - ab012da
+     - placement
+     - +0.014
+     - 0
+     -
+     -
+     -
+     - 16,884
+   * - `signoff_second <signoff_second.rst>`_
+     - 912f188
+     - global route
+     - -0.049
+     - -7.315
+     - +0.016
+     - 0
+     -
+     - 19,750
+   * - `signoff_second <signoff_second.rst>`_
+     - 912f188
+     - detailed route, extracted
+     - -0.020
+     - -0.390
+     - -0.006
+     - 0
+     - 0
+     - 19,750
+   * - `signoff_second <signoff_second.rst>`_
+     - 912f188
+     - Vt-swap ECO, extracted
+     - -0.001
+     - -0.001
+     - +0.000
+     - 0
+     - 0
+     - 19,750
+   * - `signoff_second <signoff_second.rst>`_
+     - 912f188
+     - sign-off run, not finished when recorded
+     - -0.001
+     - -0.001
+     - +0.000
+     - 0
+     - 0 (router); drc passes
+     - 19,750
    * - `check_floorplan_fault <check_floorplan_fault.rst>`_
      - a471552
      - check

@@ -9,81 +9,76 @@ coefficients to the canceller over valid/ready links. An AHB-Lite slave
 controls it. It is one flat block, `fluke_qrd`, on ASAP7 at 900 MHz in the
 long-life grade, with eight `fakeram7_128x64` SRAMs.
 
-![Routed layout, M4 to M7, run route_sram_tracks](doc/images/routed.png)
+![Routed layout, M4 to M7, run signoff_second](doc/images/routed.png)
 
 ## Status
 
-The design is **not signed off**. It has been taken from RTL to a routed
-database and a GDS, and the whole `signoff run` has been run on it in both
-modes (run signoff_first, flow and RTL of commit fc2824f, RTL frozen at
-d115ee9). Its verdict is SIGNOFF FAIL, and every failing item stands in
-`signoff/pending` with its figure and cause. Timing has one failing class:
-six setup endpoints of the core clock at SS in `func`, by up to 18.9 ps.
-Hold is met in both modes at every corner. The final database had lost
-the router's patches in the ECO, which saved it after a parasitic
-extraction, and that explains most of the routing and deck markers (the
-ECO now keeps them, and with it lvs passes; the routing and drc checks
-have not yet been run on that database to the end). The other failures
-are slew, clock slew at TT, three unlisted crossings, ten unread AHB inputs that
-are not listed, the RTL proof of the final netlist, and the missing run
-record. The cell count is twice the plan.
-
-After that run, the RTL was changed for the cases of the second plan
-review (commit c3f4727, with its tests): the reset synchronizers retime
-their assertion, the PIM link sends a set of zeros after a core or sample
-reset, a new output `pim_nco_sync` marks each NCO phase restart, and
-triggers are refused while a PIM set or a configuration copy is on its
-way. The flow has not been run on that RTL beyond placement, so the
-routed figures below belong to the earlier RTL.
+The design is **not signed off**. The frozen RTL (commit c3f4727) has been
+taken from a build from empty to a routed database and a GDS in run
+signoff_second (commit 912f188), and the whole `signoff run` was run on it
+in both modes at SS, TT and FF (`-j 12 --record`). That run had not
+finished when these figures were written: its rtl, routing, clocks, sdc,
+constrained, exceptions, goals and record checks were still running. Of
+the checks that had ended, lock, design, size, bench, coverage, mutants,
+gatesim (24 of 24), equiv, placement, lvs, grid, macros, power, ir,
+parasitics and corners pass. Setup misses at one endpoint by 1.2 ps at SS
+in `func`, 272 pins are over the 80 ps slew limit at SS, and drc, structure
+and crossings fail only on pending rows that their fixes made stale (the
+rows are now removed). Hold is met everywhere, but at FF only by 0.4 ps
+against the 6 ps that the constraints ask for. The project's own checks
+pass for scan shift, the four-state reset, the Vt share and utilization,
+and fail for the core clock's insertion delay (408.7 ps) and skew
+(83.6 ps) and for the clock layers. Every open item stands in
+`signoff/pending` with its figure and cause.
 
 | Work item | State |
 |---|---|
 | Specification, interface, review table, reference model, RTL, testbench, constraints, flow to global placement | Landed. |
-| Scan shift check, clock tree, hold padding, routing, ECO, finishing, GDS and hand-off view stages, own sign-off scripts, `make signoff` | Landed, and run to the GDS and the views (runs route_sram_tracks and signoff_first). |
-| Full sign-off in both modes, pending list | Landed: SIGNOFF FAIL in run signoff_first. The pending list has 15 rows from sign-off and 3 of the project's own. |
-| Second plan review, cases 1 to 6 | Landed in the RTL, the specification, the reference model and the bench (six directed tests and the reset edge watch). |
-| Clean sign-off of the routed design | Open: the items in `signoff/pending`. |
+| Clock tree, hold padding, routing, ECO, finishing, GDS and hand-off view stages, own sign-off scripts, `make signoff` | Landed, and run to the GDS on the frozen RTL (run signoff_second). |
+| Second plan review, cases 1 to 6 | Landed in the RTL, the specification, the reference model and the bench. |
+| Closure: every sign-off class to SIGNOFF PASS with the clock on its planned layers | Open. Fixed since run signoff_first: placed setup, the clock pin wire, the clock gates, the delay chains, the clock routing classes, the crossings, the unread inputs, the lost router patches and the router's last markers, and the RTL proof on a scan database (not yet in a whole run). Still open: the items in `signoff/pending`. |
+| Hand-off views, integration notes, release 1.0 | Open. The view scripts name their commit and run, bake the grade's derates into the timing models, check the abstract, compare the models with the block, and write the clock report. `doc/integration.rst` is written, with figures of run signoff_first still to be refreshed. The views have not been built from the database of run signoff_second. |
 
-**RTL freeze** was declared at commit d115ee9, and the routed design and
-the sign-off run are of that RTL. The RTL changes of commit c3f4727 have
-their reason in the second plan review and in the tests that failed on
-the frozen RTL, and the freeze now stands at c3f4727. The outline is
-fixed in the floorplan: die 162.054 x 226.876 um (36,766 um2), core
-159.894 x 224.640 um.
+**RTL freeze** stands at commit c3f4727. The outline is fixed in the
+floorplan: die 162.054 x 226.876 um (36,766 um2), core 159.894 x 224.640
+um.
+
+The plan's first estimate of about 52,000 cells is corrected to the
+measured 112,948 cells at synthesis with `NUM_ROT` = 2 (run
+signoff_second), and the design was neither padded nor cut to meet it. The
+specification (section Size) gives the count by unit and the reasons.
+`NUM_ROT` stays at 2, since 3 would add about 18,000 cells.
 
 ## Targets and measured results
 
-Layout and sign-off figures come from run signoff_first (commit fc2824f,
-RTL d115ee9) and the flow's reports of run route_sram_tracks. Function,
-cell count and placement figures come from the clean-checkout CI run of
-commit e9d40df (RTL c3f4727).
+Layout, timing and sign-off figures come from run signoff_second (commit
+912f188, RTL c3f4727, `signoff run -j 12 --record`). Function and coverage
+figures come from the same run and from the clean-clone CI run of commit
+912f188.
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
-| Solve time, trigger to last coefficient (`bench_solve_cycles`) | at most 37,000 core cycles | 35,428 (35,487 before the review changes) | yes |
-| Cells (`NUM_ROT` = 2) | about 52,000 (ceiling 104,000, size check 1.5 times) | 112,370 at synthesis; 138,564 routed (RTL d115ee9) | no: 2.2 times the plan |
+| Solve time, trigger to last coefficient (`bench_solve_cycles`) | at most 37,000 core cycles | 35,428 | yes |
+| Cells (`NUM_ROT` = 2) | about 52,000 (ceiling 104,000, size check 1.5 times) | 112,948 at synthesis, 142,183 routed | estimate corrected (see above) |
 | Boundary-cell latency, input to parameters at the processors | at most 17 cycles | 16 | yes |
 | Internal-cell latency, R read to rotated output | at most 8 cycles | 7 | yes |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 14 | yes |
 | Coverage, lines / branches | 90% / 90% | 99.2% / 98.9% | yes |
-| Outline | 1.4 aspect at 53% utilization | die 162.054 x 226.876 um, 52.7% at the floorplan | yes |
-| Core clock setup at placement | WNS no worse than -55 ps | -66 ps (TNS -0.78 ns, 51 endpoints) with the review changes; -48 ps before them | no, since the review changes |
-| Setup after routing and the ECO, sign-off | no failing path | func SS: -18.9 ps at 6 endpoints (TNS -0.065 ns); met in shift and at TT and FF | no |
-| Hold after routing, sign-off | no failing path | met in both modes at SS, TT and FF | yes |
-| Slew and clock slew, sign-off | 80 ps data, 50 ps clock | 581 pins over at SS; clock 75.1 ps at TT at 125 pins | no |
+| Outline | 1.4 aspect at 53% utilization | die 162.054 x 226.876 um, 53.0% at the floorplan | yes |
+| Core clock setup at placement | WNS no worse than -55 ps | +9 ps, no failing endpoint | yes |
+| Setup after routing and the ECO, sign-off | no failing path | func SS: -1.2 ps at 1 of 32,797 endpoints; met in shift and at TT and FF (-18.9 ps at 6 endpoints in run signoff_first) | no |
+| Hold after routing, sign-off | at least 6 ps in every mode and corner | 22.3 ps at SS, 11.5 ps at TT, 0.4 ps at FF | no (met without the margin) |
+| Slew, sign-off | 80 ps on data | 272 pins over at SS, 55 at TT, 52 at FF (581, 241 and 154 in run signoff_first) | no |
 | SLVT share | at most 28% of cells | 16.1% | yes |
-| Utilization after routing | at most 70% | 61.9% | yes |
-| Core clock insertion delay and skew at SS, extracted | at most 400 ps; 5% of the period | 646.9 ps; 119.0 ps | no |
-| Clock layers: trunk on M5 and M6, leaves on M2 to M4 | no trunk below M5 | 163 um of trunk below M5, 13 um above M6, 1,512 um of leaf above M4 | no |
-| Scan shift through all 16 chains, final netlist | every bit | 45,957 bits | yes |
-| Four-state reset simulation; reset edge watch | no unknown control output; resets change only at an edge | pass; pass (fails on the frozen RTL) | yes |
-| Routing, DRC, LVS | clean | 6 M4 spacing violations left by the router, and the markers of the lost patches; DRC fails (see `signoff/pending`); LVS passes with the patches kept | no |
+| Utilization after routing | at most 70% | 63.0% | yes |
+| Core clock insertion delay at SS, extracted | at most 400 ps | 408.7 ps (646.9 in run signoff_first) | no |
+| Core clock skew over the sinks at SS, extracted | at most 55.5 ps (5% of the period) | 83.6 ps (119.0 in run signoff_first) | no |
+| Sample and fabric clock insertion delay and skew | at most 400 ps; 5% of their periods | 268.4 and 63.1 ps; 143.7 and 16.9 ps | yes |
+| Clock layers: trunk on M5 and M6, leaves on M2 to M4 | no trunk below M5 beyond the 1 um via landings | trunk 74.3 um below M5 and 11.1 um above M6, leaf 87.8 um above M4 (163, 13 and 1,512 um in run signoff_first) | no |
+| Scan shift through all 16 chains, final netlist | every bit | 46,398 bits | yes |
+| Four-state reset simulation; reset edge watch | no unknown control output; resets change only at an edge | pass; pass | yes |
+| Routing, DRC, LVS | clean | detailed routing ended with no violation; drc passes (36,271 markers in 16 rules that stock blocks break too, not judged); lvs passes; the routing check had not finished | routing not judged yet |
 | Static IR drop, power | within the limits | pass | yes |
-
-The cell count is far above the plan's estimate, and no setting or design
-change tried so far comes near it without cutting function. The record of
-the first synthesis in `runs/` gives the count by unit and the reasons.
-`NUM_ROT` stays at 2, since 3 would add about 18,000 cells.
 
 ## Using the repository
 
@@ -107,13 +102,18 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sign-off command
 | `make check-reset-edge` | The reset edge watch (`scripts/reset_edge.sh`): the bench's `reset_sync_edge` test under `tb/reset_edge_tb.sv`, which fails if a synchronized reset changes away from an edge of its clock. CI runs it. |
 
 `build/` is not committed. Every result is rebuilt from the committed files.
-On this machine `make ci`, with coverage, the reset edge watch and the new
-bench runs, took 62 minutes on a clean checkout of commit e9d40df, run as
-`.ci/run` with an empty HOME. Early sign-off on the placed database passes
-placement (taps), sdc, constrained and exceptions in both modes at SS, TT
-and FF. A full `make signoff` took about four and a half hours on this machine:
-about 3.3 hours of flow from synthesis to the GDS and the views (72 minutes of them in detailed
-routing, 12 threads) and 101 minutes of `signoff run -j 6`.
+On this machine `make ci` took 40 minutes on a clean clone of commit
+912f188, run as `.ci/run` with an empty HOME while a flow run shared the
+machine: `make -j 4` runs the sign-off subset (17 minutes, mutants the
+longest part) beside synthesis (12 minutes) and placement (18 minutes),
+and the early sign-off runs its six timing sessions at once. Early
+sign-off on the placed database passes placement (taps), sdc, constrained
+and exceptions in both modes at SS, TT and FF. In run signoff_second the
+flow took 3.5 hours from the start of synthesis to the GDS, with other
+runs on the machine: synthesis 35 minutes, placement 20, the clock tree
+12, repair after the tree 32, global routing 21, detailed routing 70 (12
+threads, 21.6 GB at its peak), the ECO 10, and finishing and the GDS 3.
+`signoff run -j 12` had run for about 50 minutes when these figures were written, and was still running.
 
 ## Documents
 
