@@ -5,10 +5,9 @@ The frozen RTL of commit c3f4727 was built from empty to the GDS by
 ``make gds`` at commit 912f188, and ``signoff run signoff/fluke_qrd.toml
 -j 12 --record`` (signoff 1.6d) was run on the result in func and shift at
 SS, TT and FF. The project's own checks were run on the same database.
-The sign-off run had not finished when this record was written, about 50
-minutes after it started: its rtl, routing, clocks, sdc, constrained,
-exceptions, goals and record checks were still running, so it gives no
-verdict here.
+The sign-off run had not finished when this record was written, about an
+hour after it started: its routing, goals and record checks were still
+running, so it gives no verdict here.
 
 Changes since run signoff_first
 -------------------------------
@@ -183,6 +182,18 @@ Checks that had ended, with the lines of the run:
      - fail on stale rows only
      - every rule of run signoff_first is gone; 36,271 markers lie in 16
        rules that stock blocks break too and are not judged
+   * - rtl
+     - fail on stale rows only
+     - every register and SRAM input paired and proved; 729 of 48,811
+       compare points rest on 20,000 random cycles (the multiplier
+       stages)
+   * - sdc, constrained, exceptions
+     - pass
+     - the resets are timed by ``set_max_delay`` alone
+   * - clocks
+     - open
+     - clock slew at TT 53.7 ps at 22 of 16,112 pins (at the clock pin of
+       ``u_backsub/g_work[2].word[23]``); the port skew items pass
    * - slack
      - open
      - setup func SS -1.2 ps at 1 of 32,797 endpoints (``param_s_q[6]`` to
@@ -209,7 +220,10 @@ Worst slack from the sign-off timing reports (ns)::
 
 Hold is met, but not with the 6 ps that the constraints ask for: at FF the
 capture FIFO words of the sample clock (``phase_edge`` to ``words``) have
-0.4 ps. The flow read them about 16 ps better at FF. The first strip of the
+0.4 ps. On the worst of them the capturing entry, behind its clock gate,
+is clocked 52 ps after the launching register of the free tree, and the
+data takes 58 ps with no hold buffer. The flow read these paths about
+16 ps better at FF, for a reason not yet found. The first strip of the
 routing check, which had ended, found 33 markers (17 end-of-line keep-out,
 8 metal spacing, 5 corner spacing, 3 end-of-line spacing), most of them
 along x = 14.98 um above the SRAMs; they have not been read in the layout.

@@ -17,18 +17,20 @@ The design is **not signed off**. The frozen RTL (commit c3f4727) has been
 taken from a build from empty to a routed database and a GDS in run
 signoff_second (commit 912f188), and the whole `signoff run` was run on it
 in both modes at SS, TT and FF (`-j 12 --record`). That run had not
-finished when these figures were written: its rtl, routing, clocks, sdc,
-constrained, exceptions, goals and record checks were still running. Of
-the checks that had ended, lock, design, size, bench, coverage, mutants,
-gatesim (24 of 24), equiv, placement, lvs, grid, macros, power, ir,
-parasitics and corners pass. Setup misses at one endpoint by 1.2 ps at SS
-in `func`, 272 pins are over the 80 ps slew limit at SS, and drc, structure
-and crossings fail only on pending rows that their fixes made stale (the
-rows are now removed). Hold is met everywhere, but at FF only by 0.4 ps
-against the 6 ps that the constraints ask for. The project's own checks
-pass for scan shift, the four-state reset, the Vt share and utilization,
-and fail for the core clock's insertion delay (408.7 ps) and skew
-(83.6 ps) and for the clock layers. Every open item stands in
+finished when these figures were written: its routing, goals and record
+checks were still running. Of the checks that had ended, lock, design,
+size, bench, coverage, mutants, gatesim (24 of 24), equiv, placement, lvs,
+grid, macros, power, ir, parasitics, corners, sdc, constrained and
+exceptions pass. rtl, drc, structure and crossings fail only on pending
+rows that their fixes made stale (the rows are now removed): the RTL proof
+pairs every register, with 729 of 48,811 compare points resting on random
+runs. Setup misses at one endpoint by 1.2 ps at SS in `func`, 272 pins are
+over the 80 ps slew limit at SS, and 22 clock pins are over the 50 ps clock
+slew limit at TT (worst 53.7 ps). Hold is met everywhere, but at FF only
+by 0.4 ps against the 6 ps that the constraints ask for. The project's own
+checks pass for scan shift, the four-state reset, the Vt share and
+utilization, and fail for the core clock's insertion delay (408.7 ps) and
+skew (83.6 ps) and for the clock layers. Every open item stands in
 `signoff/pending` with its figure and cause.
 
 | Work item | State |
@@ -36,7 +38,7 @@ and fail for the core clock's insertion delay (408.7 ps) and skew
 | Specification, interface, review table, reference model, RTL, testbench, constraints, flow to global placement | Landed. |
 | Clock tree, hold padding, routing, ECO, finishing, GDS and hand-off view stages, own sign-off scripts, `make signoff` | Landed, and run to the GDS on the frozen RTL (run signoff_second). |
 | Second plan review, cases 1 to 6 | Landed in the RTL, the specification, the reference model and the bench. |
-| Closure: every sign-off class to SIGNOFF PASS with the clock on its planned layers | Open. Fixed since run signoff_first: placed setup, the clock pin wire, the clock gates, the delay chains, the clock routing classes, the crossings, the unread inputs, the lost router patches and the router's last markers, and the RTL proof on a scan database (not yet in a whole run). Still open: the items in `signoff/pending`. |
+| Closure: every sign-off class to SIGNOFF PASS with the clock on its planned layers | Open. Fixed since run signoff_first: placed setup, the clock pin wire, the clock gates, the delay chains, the clock routing classes, the RTL proof, the crossings, the unread inputs, the lost router patches and the router's last markers. Still open: the items in `signoff/pending`. |
 | Hand-off views, integration notes, release 1.0 | Open. The view scripts name their commit and run, bake the grade's derates into the timing models, check the abstract, compare the models with the block, and write the clock report. `doc/integration.rst` is written, with figures of run signoff_first still to be refreshed. The views have not been built from the database of run signoff_second. |
 
 **RTL freeze** stands at commit c3f4727. The outline is fixed in the
@@ -52,9 +54,10 @@ specification (section Size) gives the count by unit and the reasons.
 ## Targets and measured results
 
 Layout, timing and sign-off figures come from run signoff_second (commit
-912f188, RTL c3f4727, `signoff run -j 12 --record`). Function and coverage
-figures come from the same run and from the clean-clone CI run of commit
-912f188.
+912f188, RTL c3f4727, `signoff run -j 12 --record`), as do the bench and
+mutant figures. The coverage percentages are those of the CI run of commit
+e9d40df, whose RTL and bench are this run's; the coverage check passed
+again in run signoff_second.
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
@@ -68,7 +71,7 @@ figures come from the same run and from the clean-clone CI run of commit
 | Core clock setup at placement | WNS no worse than -55 ps | +9 ps, no failing endpoint | yes |
 | Setup after routing and the ECO, sign-off | no failing path | func SS: -1.2 ps at 1 of 32,797 endpoints; met in shift and at TT and FF (-18.9 ps at 6 endpoints in run signoff_first) | no |
 | Hold after routing, sign-off | at least 6 ps in every mode and corner | 22.3 ps at SS, 11.5 ps at TT, 0.4 ps at FF | no (met without the margin) |
-| Slew, sign-off | 80 ps on data | 272 pins over at SS, 55 at TT, 52 at FF (581, 241 and 154 in run signoff_first) | no |
+| Slew and clock slew, sign-off | 80 ps data, 50 ps clock | 272 pins over at SS, 55 at TT, 52 at FF (581, 241 and 154 in run signoff_first); clock 53.7 ps at TT at 22 pins (75.1 ps at 125 pins) | no |
 | SLVT share | at most 28% of cells | 16.1% | yes |
 | Utilization after routing | at most 70% | 63.0% | yes |
 | Core clock insertion delay at SS, extracted | at most 400 ps | 408.7 ps (646.9 in run signoff_first) | no |
