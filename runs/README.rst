@@ -194,7 +194,7 @@ standard cell area without tap cells.
      - 19,750
    * - `signoff_second <signoff_second.rst>`_
      - 912f188
-     - sign-off run, not finished when recorded
+     - full sign-off run, SIGNOFF FAIL on stale rows; slack, clocks and electrical open
      - -0.001
      - -0.001
      - +0.000

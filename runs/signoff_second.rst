@@ -5,9 +5,16 @@ The frozen RTL of commit c3f4727 was built from empty to the GDS by
 ``make gds`` at commit 912f188, and ``signoff run signoff/fluke_qrd.toml
 -j 12 --record`` (signoff 1.6d) was run on the result in func and shift at
 SS, TT and FF. The project's own checks were run on the same database.
-The sign-off run had not finished when this record was written, about an
-hour after it started: its routing, goals and record checks were still
-running, so it gives no verdict here.
+The sign-off run took 68 minutes and wrote ``runs/signoff.csv``. Its last
+line::
+
+    SIGNOFF FAIL fluke_qrd (not signed off): 20 passed; failed: rtl, structure,
+    crossings, routing, drc, record; open: slack, clocks, electrical; not
+    applicable: frozen, antenna, rebuilt, levels, faults
+
+rtl, structure, crossings, routing, drc and record failed only with
+``nothing fails under the pending row ...: remove the row``, and those rows
+are removed. Slack, clocks and electrical are open on their rows.
 
 Changes since run signoff_first
 -------------------------------
@@ -152,7 +159,7 @@ run signoff_first, it reported ``FAIL  no net drives tree cells and sinks
 Sign-off
 --------
 
-Checks that had ended, with the lines of the run:
+Checks, with the lines of the run:
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +185,14 @@ Checks that had ended, with the lines of the run:
    * - lvs
      - pass
      - 7 of 7
+   * - routing
+     - fail on a stale row only
+     - the markers of run signoff_first (lost patches, SRAM abutments) are
+       gone
+   * - goals, record
+     - pass; fail on a stale row only
+     - ``bench_solve_cycles`` and ``die_area_um2`` within their goals; 14
+       figures written to ``runs/signoff.csv``
    * - drc
      - fail on stale rows only
      - every rule of run signoff_first is gone; 36,271 markers lie in 16
@@ -223,10 +238,7 @@ capture FIFO words of the sample clock (``phase_edge`` to ``words``) have
 0.4 ps. On the worst of them the capturing entry, behind its clock gate,
 is clocked 52 ps after the launching register of the free tree, and the
 data takes 58 ps with no hold buffer. The flow read these paths about
-16 ps better at FF, for a reason not yet found. The first strip of the
-routing check, which had ended, found 33 markers (17 end-of-line keep-out,
-8 metal spacing, 5 corner spacing, 3 end-of-line spacing), most of them
-along x = 14.98 um above the SRAMs; they have not been read in the layout.
+16 ps better at FF, for a reason not yet found.
 
 Own checks
 ----------
@@ -246,6 +258,8 @@ Own checks
      - fail: core_clk 408.7 ps and 83.6 ps; smp_clk and fab_clk pass
    * - clock layers
      - fail: see above
+   * - grade settings in the constraints as sign-off read them
+     - pass in all six mode and corner pairs
 
 Not run
 -------
@@ -254,6 +268,5 @@ The hand-off views were not built from this database, so the clock checks
 above read the ECO's extracted SPEF (``build/flow/extracted.spef``), which
 the check found annotating every clock driver. The timing models and their
 comparison with the block, and the integration figures, are still those
-of run signoff_first. The grade check, which reads the whole run's
-output, and the reset edge watch were not run on this run (the watch
-passed in the CI run of commit 912f188).
+of run signoff_first. The reset edge watch was not run on this run; it
+passed in the CI run of commit 912f188.

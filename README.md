@@ -16,22 +16,23 @@ long-life grade, with eight `fakeram7_128x64` SRAMs.
 The design is **not signed off**. The frozen RTL (commit c3f4727) has been
 taken from a build from empty to a routed database and a GDS in run
 signoff_second (commit 912f188), and the whole `signoff run` was run on it
-in both modes at SS, TT and FF (`-j 12 --record`). That run had not
-finished when these figures were written: its routing, goals and record
-checks were still running. Of the checks that had ended, lock, design,
-size, bench, coverage, mutants, gatesim (24 of 24), equiv, placement, lvs,
-grid, macros, power, ir, parasitics, corners, sdc, constrained and
-exceptions pass. rtl, drc, structure and crossings fail only on pending
-rows that their fixes made stale (the rows are now removed): the RTL proof
-pairs every register, with 729 of 48,811 compare points resting on random
-runs. Setup misses at one endpoint by 1.2 ps at SS in `func`, 272 pins are
-over the 80 ps slew limit at SS, and 22 clock pins are over the 50 ps clock
-slew limit at TT (worst 53.7 ps). Hold is met everywhere, but at FF only
-by 0.4 ps against the 6 ps that the constraints ask for. The project's own
-checks pass for scan shift, the four-state reset, the Vt share and
-utilization, and fail for the core clock's insertion delay (408.7 ps) and
-skew (83.6 ps) and for the clock layers. Every open item stands in
-`signoff/pending` with its figure and cause.
+in both modes at SS, TT and FF (`-j 12 --record`, 68 minutes). Its
+verdict was SIGNOFF FAIL, but rtl, structure, crossings, routing, drc and
+record failed only on pending rows that their fixes had made stale, and
+those rows are now removed; the open classes are slack, clocks and
+electrical. lock, design, size, bench, coverage, mutants, gatesim (24 of
+24), equiv, placement, lvs, grid, macros, power, ir, parasitics, corners,
+sdc, constrained, exceptions and goals pass, the RTL proof pairs every
+register (729 of 48,811 compare points rest on random runs), and the
+routing and drc checks find nothing beyond the rules that stock blocks
+break too. Setup misses at one endpoint by 1.2 ps at SS in `func`, 272
+pins are over the 80 ps slew limit at SS, and 22 clock pins are over the
+50 ps clock slew limit at TT (worst 53.7 ps). Hold is met everywhere, but
+at FF only by 0.4 ps against the 6 ps that the constraints ask for. The
+project's own checks pass for scan shift, the four-state reset, the grade
+settings, the Vt share and utilization, and fail for the core clock's insertion delay
+(408.7 ps) and skew (83.6 ps) and for the clock layers. Every open item
+stands in `signoff/pending` with its figure and cause.
 
 | Work item | State |
 |---|---|
@@ -80,7 +81,7 @@ again in run signoff_second.
 | Clock layers: trunk on M5 and M6, leaves on M2 to M4 | no trunk below M5 beyond the 1 um via landings | trunk 74.3 um below M5 and 11.1 um above M6, leaf 87.8 um above M4 (163, 13 and 1,512 um in run signoff_first) | no |
 | Scan shift through all 16 chains, final netlist | every bit | 46,398 bits | yes |
 | Four-state reset simulation; reset edge watch | no unknown control output; resets change only at an edge | pass; pass | yes |
-| Routing, DRC, LVS | clean | detailed routing ended with no violation; drc passes (36,271 markers in 16 rules that stock blocks break too, not judged); lvs passes; the routing check had not finished | routing not judged yet |
+| Routing, DRC, LVS | clean | detailed routing ended with no violation, and the routing check passes; drc passes (36,271 markers in 16 rules that stock blocks break too, not judged); lvs passes | yes |
 | Static IR drop, power | within the limits | pass | yes |
 
 ## Using the repository
@@ -116,7 +117,7 @@ flow took 3.5 hours from the start of synthesis to the GDS, with other
 runs on the machine: synthesis 35 minutes, placement 20, the clock tree
 12, repair after the tree 32, global routing 21, detailed routing 70 (12
 threads, 21.6 GB at its peak), the ECO 10, and finishing and the GDS 3.
-`signoff run -j 12` had run for about 50 minutes when these figures were written, and was still running.
+`signoff run -j 12 --record` took 68 minutes, and wrote `runs/signoff.csv`.
 
 ## Documents
 
