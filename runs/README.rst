@@ -2,7 +2,8 @@ Runs
 ====
 
 This folder keeps the table of flow runs and a short record of each run
-that decided something. A run is named after its record. Slack is setup
+that decided something. ``signoff.csv`` is written by ``signoff run
+--record``, last by run signoff_second. A run is named after its record. Slack is setup
 slack of the core clock at the slow corner in func mode, with the
 long-life grade's derates and the clock uncertainties, on wires estimated
 from placement up to the clock tree, and from global routing or extracted
