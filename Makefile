@@ -162,10 +162,19 @@ early: $(FLOW)/placed.odb
 # own checks then cover what it does not measure. Every one of them runs,
 # and the target fails if any failed.
 
-signoff: $(FLOW)/final.gds views
-	@status=0; \
-	signoff run signoff/fluke_qrd.toml -j 4 || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+# The views and the figures that the integration notes take from them are
+# built beside the sign-off run, which reads none of them.
+# SIGNOFF_ARGS takes --record for the run that the README reports.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+
+signoff: $(FLOW)/final.gds
+	@mkdir -p $(LOGS); status=0; \
+	{ $(MAKE) --no-print-directory views views-compare && $(MAKE) --no-print-directory -j 3 doc-figures; } \
+		> $(LOGS)/views_all.log 2>&1 & views=$$!; \
+	signoff run signoff/fluke_qrd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$views || { status=1; tail -20 $(LOGS)/views_all.log; }; \
+	$(MAKE) --no-print-directory --keep-going -j 4 --output-sync=target $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # Scan shift through every chain of the final netlist

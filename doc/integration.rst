@@ -9,7 +9,10 @@ supply pins to the chip grid, builds the clock trees to their clock pins and
 meets the port budgets below.
 
 Figures marked with a run name come from that run's record in ``runs/``.
-Figures said to come from the routed database of run signoff_first were
+The tables of pin spans, clock insertion delay and model comparison are
+written from the hand-off views by ``make doc-figures`` (see Hand-off views),
+and each names the run and commit of its views in the line above it. Other
+figures said to come from the routed database of run signoff_first were
 measured on that database (RTL d115ee9, which has no ``pim_nco_sync`` port
 yet) with the scripts named beside them. They will change with the final
 routed database.
@@ -20,44 +23,16 @@ Outline and pins
 The block is a rectangle of 162.054 x 226.876 um (36,766 um2), fixed at RTL
 freeze. Its origin is the south-west corner. Signal pins are on the edges,
 on M4 on the west and east edges and on M5 on the south and north edges,
-each on a track of its layer. Each interface has one edge:
+each on a track of its layer. Each interface has one edge. Spans and
+positions are those of the pin centres, taken from the abstract:
 
-.. list-table::
-   :header-rows: 1
+.. include:: generated/pin_spans.rst
 
-   * - Interface
-     - Ports
-     - Edge and layer
-     - Pins
-     - Span along the edge (um)
-   * - Actuator link
-     - ``act_*``
-     - West, M4
-     - 202
-     - 113.5 to 178.1 from the south
-   * - Observation and residual
-     - ``obs_*``, ``res_*``
-     - South, M5
-     - 65
-     - 20.1 to 41.9 from the west
-   * - PIM link
-     - ``pim_*``
-     - East, M4
-     - 43
-     - 104.5 to 150.8 from the south
-   * - AHB-Lite, interrupt, clocks, resets and scan
-     - ``ahb_*``, ``irq``, ``*_clk``, ``*_rst_n``, ``scan_*``
-     - North, M5
-     - 134
-     - 13.3 to 160.0 from the west
-
-The spans are those of the routed database of run signoff_first, which
-has 42 PIM pins without ``pim_nco_sync``. The placement rules that give them are fixed: the actuator pins lie in the upper
-half of the west edge, the observation and residual pins within the western
-0.6 of the south edge, and the PIM pins on the east edge above the R SRAMs.
-Most AHB-Lite pins lie between 19 and 34 um from the west, next to
-``fab_rst_n`` (32.1 um) and ``fab_clk`` (35.4 um). ``core_clk`` is at
-135.5 um and ``smp_clk`` at 44.7 um (run signoff_first).
+The placement rules that give these spans are fixed: the actuator pins lie
+in the upper half of the west edge, the observation and residual pins
+within the western 0.6 of the south edge, and the PIM pins on the east edge
+above the R SRAMs. Most AHB-Lite pins lie in the western part of the north
+edge, next to ``fab_clk`` and ``fab_rst_n``.
 
 The abstract obstructs M1 to M8 over the whole outline. The chip top routes
 no signal over the block, and reaches every pin from outside the outline.
@@ -134,33 +109,11 @@ Each clock has its own tree inside the block, from its pin to the register
 and SRAM clock pins. Balance the chip tree at each copy's clock pin against
 the insertion delay below. It is the late arrival of the active edge at the
 block's sinks, from the pin, with the grade's derates and the extracted
-parasitics of each corner, as ``scripts/check_clock.tcl`` reports it
-(mean, with the earliest and latest sink in brackets). The figures are
-those of the routed database of run signoff_first.
+parasitics of each corner, as ``scripts/check_clock.tcl`` reports it on the
+views' database and SPEF (mean, with the earliest and latest sink in
+brackets).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Sinks
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``core_clk``
-     - 13,207
-     - 582.6 (528.0 to 646.9)
-     - 430.8 (382.6 to 477.8)
-     - 345.8 (302.0 to 383.4)
-   * - ``smp_clk``
-     - 2,551
-     - 328.6 (280.8 to 352.1)
-     - 235.1 (196.8 to 252.8)
-     - 184.7 (151.7 to 202.2)
-   * - ``fab_clk``
-     - 275
-     - 184.4 (179.5 to 191.8)
-     - 130.5 (127.0 to 134.3)
-     - 101.2 (98.2 to 104.0)
+.. include:: generated/clock_insertion.rst
 
 The timing models already contain these latencies in their arcs, so the
 chip's own timing with the models needs no further clock latency for the
@@ -363,6 +316,7 @@ changes) and the run that made it. Give the run a name with ``RUN``:
 
     make views RUN=NAME
     make views-compare clock-report RUN=NAME
+    make -j3 doc-figures
 
 ``VIEWS_ODB`` and ``VIEWS_DIR`` write views of another database into another
 folder. The views are written again when the commit or the run changes.
@@ -395,6 +349,17 @@ folder. The views are written again when the commit or the run changes.
      - Routed clock length per layer, trunk and leaf, for each clock, ending
        with the judgement of trunk wire below M5 (``make clock-report``)
 
+``make doc-figures`` writes the pin spans, the clock insertion delays and the
+model comparison of these notes into ``doc/generated/`` from the views as
+they stand, and never writes the views themselves. Give it the same
+``VIEWS_ODB`` and ``VIEWS_DIR`` as the views. It runs
+``scripts/check_clock.tcl`` once for each corner, in three sessions of two
+threads that ``-j3`` runs side by side in about 14 minutes, with the
+checkout's own constraints. A failing verdict of that script does not stop
+the figures, but the target fails when a log has no arrival table, when a
+pin of the abstract belongs to no interface, or when an interface has no
+pins. The run and commit come from the views' own headers.
+
 Each model is written in a session of its own corner, from the functional
 constraints without input driving cells, because the model would otherwise
 count the clock pin's driver into every arc. The models carry the grade's
@@ -414,126 +379,29 @@ receiving registers.
 ``make views-compare`` times one port of each interface on the model, in
 a top of the block's ports, and on the block itself with its SPEF, each
 corner in a session of its own, with a delay of 0 at the port, a load of
-5 fF on outputs and no clock uncertainty. On the routed database of run
-signoff_first it gave, in ps:
+5 fF on outputs and no clock uncertainty. Its table follows, in ps. A
+figure of none means that no path is timed.
 
-.. list-table::
-   :header-rows: 1
+.. include:: generated/views_compare.rst
 
-   * - Port
-     - Figure
-     - Model SS
-     - Block SS
-     - Model FF
-     - Block FF
-   * - ``act_basis[0]``
-     - setup
-     - -30.7
-     - -30.7
-     - -36.9
-     - -36.9
-   * - ``act_basis[0]``
-     - hold
-     - 119.4
-     - 120.0
-     - 89.0
-     - 89.1
-   * - ``act_coef_data[0]``
-     - clock to output, late
-     - 394.0
-     - 379.9
-     - 230.0
-     - 223.8
-   * - ``act_coef_data[0]``
-     - clock to output, early
-     - 388.4
-     - 307.0
-     - 230.0
-     - 184.8
-   * - ``obs_sample[0]``
-     - setup
-     - 20.3
-     - 20.3
-     - -18.5
-     - -18.5
-   * - ``obs_sample[0]``
-     - hold
-     - 74.4
-     - 74.8
-     - 69.2
-     - 69.7
-   * - ``pim_coef_ready``
-     - setup
-     - 236.6
-     - 236.6
-     - 116.1
-     - 116.1
-   * - ``pim_coef_ready``
-     - hold
-     - 40.8
-     - 43.3
-     - 46.0
-     - 46.5
-   * - ``pim_coef_data[0]``
-     - clock to output, late
-     - 451.3
-     - 446.0
-     - 282.8
-     - 280.5
-   * - ``pim_coef_data[0]``
-     - clock to output, early
-     - 449.9
-     - 368.2
-     - 282.4
-     - 235.0
-   * - ``ahb_haddr[2]``
-     - setup
-     - 298.7
-     - 299.0
-     - 151.3
-     - 151.3
-   * - ``ahb_haddr[2]``
-     - hold
-     - 45.8
-     - 47.2
-     - 36.0
-     - 36.3
-   * - ``ahb_hrdata[0]``
-     - clock to output, late
-     - 268.4
-     - 261.1
-     - 151.8
-     - 148.1
-   * - ``ahb_hrdata[0]``
-     - clock to output, early
-     - 268.1
-     - 209.7
-     - 150.9
-     - 120.4
-   * - ``core_rst_n``
-     - setup (recovery)
-     - -252.0
-     - 209.8
-     - -168.8
-     - 113.9
+Setup and hold of the model follow the block within a few ps, with the
+model's hold figure at or below the block's. Its late clock-to-output lies
+a little above the block's, on the safe side for setup. The model's early
+clock-to-output is its late one to within a few ps, well above the block's
+early figure, and that difference is the hold margin described above.
 
-Setup, hold and the late clock-to-output of the model follow the block
-within 0.5 ps, 2.5 ps and 15 ps, the last on the safe side for setup. The
-model's early clock-to-output is its late one, 30 to 82 ps above the
-block's. The reset's arc in the model is measured against the core clock's
-arrival at the reset synchronizers, while the block's constraint bounds the
-reset without clock latency (``set_max_delay -ignore_clock_latency``), so
-the two differ by that latency. Time the resets at the chip top as
-asynchronous, against the bound in Port budgets.
+The reset's arc in the model is measured against the core clock's arrival
+at the reset synchronizers, while the block's constraint bounds the reset
+without clock latency (``set_max_delay -ignore_clock_latency``), so the two
+setup figures differ by that latency. The constraints cut hold from the
+resets, so that row reads none on both sides. Time the resets at the chip
+top as asynchronous, against the bound in Port budgets.
 
 Open items
 ----------
 
 - The block is not signed off yet. ``signoff/pending`` lists what is open,
   and run signoff_first gives the figures of the first full run.
-- Every figure above from run signoff_first is to be refreshed from the
-  final routed database: the pin spans, the insertion delays and the model
-  comparison. The database of run signoff_first has no ``pim_nco_sync`` pin.
 - The block's own IR drop figure is given as the 3% limit that sign-off
   passed, not as a measured value.
 - ``make clock-report`` on the routed database of run signoff_first finds

@@ -98,3 +98,46 @@ clock-report: $(VIEWS_ODB)
 		grep 'trunk wire below' $(LOGS)/clock_report.log; } > $(CLOCK_REPORT)
 	@cat $(CLOCK_REPORT)
 	@tail -1 $(CLOCK_REPORT) | grep -q '^PASS .*trunk wire below' || (echo "clock-report: FAIL"; exit 1)
+
+# Figures of the integration notes
+# The figures read the views as they stand and never build them, so that
+# views in another folder (VIEWS_DIR) stay untouched. A stamp of the views'
+# content starts the clock sessions again when the views change.
+DOC_GENERATED := doc/generated
+DOC_BUILD := $(BUILD)/doc
+DOC_FIGURES := $(addprefix $(DOC_GENERATED)/,pin_spans.rst clock_insertion.rst views_compare.rst)
+DOC_CLOCK_LOGS := $(foreach corner,$(VIEW_CORNERS),$(DOC_BUILD)/check_clock_$(corner).log)
+DOC_VIEWS := $(VIEWS_ODB) $(VIEWS_DIR)/fluke_qrd.lef $(VIEWS_DIR)/fluke_qrd_compare.rst \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fluke_qrd_$(corner).spef)
+
+.PHONY: doc-figures
+
+doc-figures: $(DOC_FIGURES)
+
+$(DOC_BUILD)/views.txt: FORCE
+	@mkdir -p $(DOC_BUILD)
+	@sha256sum $(DOC_VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Figures are for the views in $(VIEWS_DIR)"; fi
+
+# Insertion delay of one corner
+# The three corners can run side by side, so each session takes two
+# threads. A failing verdict of check_clock.tcl does not stop the figures,
+# but a log without its arrival table fails them.
+$(DOC_BUILD)/check_clock_%.log: $(DOC_BUILD)/views.txt $(BUILD)/grade/grade.sdc scripts/check_clock.tcl scripts/targets.tcl \
+		$(CONSTRAINTS)
+	@echo "Running check_clock at $*, log in $@"
+	@ODB=$(VIEWS_ODB) SPEF=$(VIEWS_DIR)/fluke_qrd_$*.spef MODE=func CORNER=$* FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -threads 2 -exit scripts/check_clock.tcl > $@.new 2>&1; \
+		echo "check_clock exit status $$?" >> $@.new
+	@mv $@.new $@
+	@grep -E '^FAIL |^check_clock: (PASS|FAIL)$$' $@ | sed 's/^/  $* /'
+
+$(DOC_GENERATED)/pin_spans.rst: $(DOC_BUILD)/views.txt scripts/doc_figures.py
+	python3 scripts/doc_figures.py pins $(VIEWS_DIR)/fluke_qrd.lef $@
+
+$(DOC_GENERATED)/clock_insertion.rst: $(DOC_CLOCK_LOGS) scripts/doc_figures.py
+	python3 scripts/doc_figures.py clocks $@ \
+		$(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(DOC_BUILD)/check_clock_$(corner).log $(VIEWS_DIR)/fluke_qrd_$(corner).spef)
+
+$(DOC_GENERATED)/views_compare.rst: $(DOC_BUILD)/views.txt scripts/doc_figures.py
+	python3 scripts/doc_figures.py compare $(VIEWS_DIR)/fluke_qrd_compare.rst $@
