@@ -746,8 +746,20 @@ as it should on copies of the placed netlist with one scan input cut, with
 one flip-flop's scan enable tied low (2,857 unknown bits on one chain),
 with an inverter added in a chain and the old chain table, with an empty
 chain, with a truncated netlist and with a line missing from the record.
-It has not yet run on a netlist after detailed routing. It does not check that the SRAM
-writes stay off during shift.
+On the final netlist of run signoff_second, after detailed routing and the
+ECO, it passed with 46,398 bits on the 16 chains. It does not check that
+the SRAM writes stay off during shift.
+
+Estimates
+---------
+
+The SRAM ``fakeram7_128x64`` has one timing view, a typical one, and
+sign-off times it at SS and FF with the grade's SRAM derates (1.16 late and
+0.90 early). Every slack, hold and clock-to-output figure of a path that
+starts or ends at an SRAM pin, and the SRAMs' share of the power and IR
+drop figures, is therefore an estimate. The gate-level and scan shift
+simulations use the project's own behavioural SRAM model and no SRAM
+timing.
 
 Not covered
 -----------

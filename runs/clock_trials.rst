@@ -1,0 +1,105 @@
+Clock trials on the routed database
+===================================
+
+Two trials were run on the databases of run signoff_second (commit
+912f188), with the scripts in ``clock_trials/``, to find what the routed
+tree can still give for the core clock's skew and insertion delay and for
+the clock layers. Neither changes the flow. Both were run from the
+repository root, with the flow files of commit d1bc7c3.
+
+Skew trim on the routed tree
+----------------------------
+
+In run signoff_second the core clock reaches its 13,297 sinks at SS from
+325.1 to 408.7 ps, against at most 400 ps of insertion delay and 55.5 ps
+of skew. Read by sink, the spread is made by a few gated branches::
+
+    latest   408.7 to 392.5 ps   108 sinks   behind u_solver/u_backsub/delaybuf_4..7 (g_work[8], [12], [14])
+             399.5 to 377.7 ps    72 sinks   behind u_basis/delaybuf_21..22 (g_word[3].g_half[1], g_word[0].g_half[0])
+    earliest 325.1 ps              1 sink    x_valid of rotate processor 0, alone behind clksplit_233876
+             331.9 to 335.1 ps    24 sinks   u_basis/g_word[1].g_half[0]
+             335 to 340 ps       about 750   the gated registers of both rotate processors (gclk_regs, swap_clk)
+
+``skew_trial.tcl`` times the routed database with its extracted SPEF and
+runs ``trim_clock_skew`` (``skew_trim.tcl``). It removes a delay buffer
+above sinks later than 396 ps, and adds an SLVT BUFx12f (17 ps) in front
+of the highest tree cell above sinks earlier than 347 ps, in up to three
+rounds. Changed nets are timed on their pin loads only, since they are not
+routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Moves
+     - Sinks at SS (ps)
+     - Skew (ps)
+     - Setup WNS at SS (ps)
+   * - Before
+     -
+     - 325.1 to 408.7
+     - 83.6
+     - -20.4
+   * - Every move allowed (``SETUP_RESERVE=-1000``)
+     - 2 removed, 19 added
+     - 348.2 to 396.5
+     - 48.3
+     - -32.4
+   * - Moves that keep 10 ps of setup reserve
+     - 2 removed
+     - 325.1 to 396.7
+     - 71.6
+     - -20.4
+
+The setup slack before the trim is that of the routed database, ahead of
+the ECO's Vt swaps. With every move allowed, the window is reached, but
+the added buffers delay the rotate processors' operand registers against
+their own partial-product registers, and the multiplier paths lose 12 ps
+(``part_low[4][28]`` of rotate processor 1 at -32.4 ps). Where each move
+must leave the paths that its sinks launch or capture 10 ps of reserve,
+only the two removals pass. The insertion delay then comes inside 400 ps,
+but the skew stays at 71.6 ps, because the earliest sinks are the rotate
+processors' registers, whose launched paths have no slack to give.
+
+The trim can therefore close the insertion delay, not the skew. The skew
+needs the rotate processors' gated branches built later in the tree
+itself, as one group, so that their own paths keep their relative clock.
+The trim is not in the flow yet, because its routed result has not been
+through sign-off.
+
+Clock nets routed alone
+-----------------------
+
+In run signoff_second the routed clock had 74.3 um of trunk wire below M5
+beyond the 1 um via landings, 11.1 um of trunk above M6 and 87.8 um of
+leaf wire above M4. ``route_trial.tcl`` reads the global-route database,
+holds every other signal net out of the detailed router, and routes only
+the 1,350 clock nets on the flow's layers (``OUT`` names the output
+folder). ``make check-clock-layers`` with ``ODB`` set to its result then
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Trunk below M5 beyond landings (um)
+     - Trunk above M6 (um)
+     - Leaf above M4 (um)
+   * - Flow, run signoff_second
+     - 74.3
+     - 11.1
+     - 87.8
+   * - Clock nets alone
+     - 80.4
+     - 73.2
+     - 30.6
+
+The router stopped after its first pass with 3,808 markers, most of them
+M2 shorts and spacing to the power rails, so these are first-pass figures.
+With no signal net in the way, the detailed router still leaves trunk wire
+on M2 to M4 (15.2 um on M3 of ``clknet_1_1__leaf_core_clk``) and takes
+M7 for a trunk net (71.0 um of the core clock's pin wire) and M5 and M6
+for a leaf net of the sample clock. The pieces are therefore the
+detailed router's own layer choice under one layer range for every net,
+not crowding by the signal nets. A route of the trunk nets in a session
+whose only layers are M5 and M6 has not been run yet.
