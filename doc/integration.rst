@@ -400,10 +400,26 @@ top as asynchronous, against the bound in Port budgets.
 Open items
 ----------
 
-- The block is not signed off yet. ``signoff/pending`` lists what is open,
-  and run signoff_first gives the figures of the first full run.
+Release 1.0 is not signed off. Its views come from the database that its
+release run signs. The figures below are of run signoff_second, and
+``signoff/pending`` lists each open item with its figure. What they mean for you at the chip top:
+
+- Setup misses by 1.2 ps at one internal endpoint at SS. No port path is
+  affected.
+- 272 pins miss the 80 ps transition limit at SS, among them output ports
+  such as ``scan_out[7]`` (309 ps) and ``pim_coef_data[27]`` (222 ps),
+  whose drivers sit far from the pin. Place the receiving logic so that
+  it takes a slow edge at these ports.
+- Hold inside the block is met at every corner, but by 0.4 ps at FF,
+  short of the 6 ps that flat chip timing takes. Flat timing of the top
+  can show hold misses inside the block that the block alone does not.
+- The core clock's insertion delay at SS is 408.7 ps, above the 400 ps
+  target, and its skew 83.6 ps. Balance the chip tree against the
+  insertion delays in the table of section Clocks.
+- ``make clock-report`` finds 74.3 um of trunk wire below M5 beyond the
+  via landings, so the report fails. The trunk lies on M5 and M6 apart
+  from pieces of a few um at its pins.
 - The block's own IR drop figure is given as the 3% limit that sign-off
   passed, not as a measured value.
-- ``make clock-report`` on the routed database of run signoff_first finds
-  164.3 um of trunk wire below M5, so the report fails until the final
-  routed database has none.
+- Figures of paths that start or end at an SRAM rest on the SRAM's
+  typical-only view, derated for SS and FF, and are estimates.

@@ -202,6 +202,24 @@ standard cell area without tap cells.
      - 0
      - 0 (router); drc passes
      - 19,750
+   * - `clock_trials <clock_trials.rst>`_
+     - d1bc7c3
+     - trials on the routed tree of signoff_second, not routed
+     - -0.020
+     -
+     -
+     -
+     -
+     -
+   * - `eco_routed_trial <eco_routed_trial.rst>`_
+     - d86fcdf
+     - routed ECO, stopped in detailed routing (DRT-1231)
+     - -0.028
+     - -0.031
+     - -0.013
+     - 0
+     - 1,112 (router, second iteration)
+     -
    * - `check_floorplan_fault <check_floorplan_fault.rst>`_
      - a471552
      - check

@@ -101,5 +101,19 @@ on M2 to M4 (15.2 um on M3 of ``clknet_1_1__leaf_core_clk``) and takes
 M7 for a trunk net (71.0 um of the core clock's pin wire) and M5 and M6
 for a leaf net of the sample clock. The pieces are therefore the
 detailed router's own layer choice under one layer range for every net,
-not crowding by the signal nets. A route of the trunk nets in a session
-whose only layers are M5 and M6 has not been run yet.
+not crowding by the signal nets.
+
+With ``TRUNK_ONLY=1`` the script routes the 429 trunk nets alone with M5
+and M6 as the only routing layers, as a session of their own would. The
+router stopped in its first iteration::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net clknet_4_0__leaf_core_clk_regs in worker of routeBox ( 0 103740 ) ( 3990 107730 ).
+
+A trunk net's pins are the M1 pins of its buffers and clock gates, and
+the router finds no path from their access vias to M5 without wire on M2
+to M4. Separate routing sessions with the planned layer ranges therefore
+cannot route the trunk. Every trunk net needs some wire below M5 at its
+pins, and the length that the router takes there, 2 to 4 um where it
+passes a crowded pin, is more than the 1 um landing allowance of the
+specification. The trunk's leftovers can therefore close only with a route of
+the trunk pins that keeps each landing to a via stack.

@@ -9,9 +9,12 @@ set block [ord::get_db_block]
 # Hold every other signal net out of the router
 # A special net without wires and guides is left alone by the detailed
 # router.
+# TRUNK_ONLY=1 routes the trunk nets alone, on M5 and M6 only.
 lassign [clock_net_classes] trunk_nets leaf_nets mixed_nets
+set trunk_only [expr {[info exists ::env(TRUNK_ONLY)] && $::env(TRUNK_ONLY)}]
+set routed_nets [expr {$trunk_only ? $trunk_nets : [concat $trunk_nets $leaf_nets]}]
 set clock_nets [dict create]
-foreach net [concat $trunk_nets $leaf_nets] {
+foreach net $routed_nets {
   dict set clock_nets $net 1
 }
 set held 0
@@ -25,8 +28,12 @@ foreach net [$block getNets] {
 }
 puts "Clock nets: [dict size $clock_nets], other nets held: $held"
 
-# Route on the flow's layers
-set_routing_layers -signal M2-M7 -clock M5-M6
+# Route on the flow's layers, or on the trunk's alone
+if {$trunk_only} {
+  set_routing_layers -signal M5-M6 -clock M5-M6
+} else {
+  set_routing_layers -signal M2-M7 -clock M5-M6
+}
 detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(OUT)/clock_route_drc.rpt
 
 # Save for the clock layer report

@@ -1,0 +1,365 @@
+# ECO edits on the routed database
+
+# Transition limits of the long-life grade (ps)
+set data_slew_limit 80
+set clock_slew_limit 50
+
+# Annotate every loaded corner with one SPEF
+proc read_routed_parasitics {file} {
+  global flow_corners
+  foreach corner $flow_corners {
+    read_spef -corner $corner $file
+  }
+}
+
+# Report setup and hold slack at each corner
+proc report_corners {stage} {
+  global flow_corners build_dir
+  set report [open $build_dir/reports/${stage}_corners.rpt w]
+  foreach corner $flow_corners {
+    set scene [sta::find_scene $corner]
+    set line [format "%-3s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    puts "Slack $stage: $line"
+    puts $report $line
+  }
+  close $report
+}
+
+# List the pins whose transition at a corner exceeds a limit
+# The limit is lowered for one report, which lists every pin over it, and
+# then set back to the grade's data limit. Clock pins are read against
+# the same list, because the clock path limit is not applied to the
+# report's pins.
+proc slow_pins {corner limit} {
+  global build_dir data_slew_limit
+  set file $build_dir/reports/eco_slew_scan.rpt
+  set_max_transition $limit [current_design]
+  report_check_types -scenes $corner -max_slew -violators -max_count 1000000 -no_line_splits > $file
+  set_max_transition $data_slew_limit [current_design]
+  set names {}
+  set report [open $file]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $report
+  return $names
+}
+
+# Sort the clock nets into trunk and leaf by name
+proc classify_clock_nets {} {
+  global clock_class
+  set clock_class [dict create]
+  lassign [clock_net_classes] trunk leaf mixed
+  if {[llength $mixed] > 0} {
+    error "Mixed clock nets: [join [lmap net [lrange $mixed 0 4] {$net getName}] ", "]"
+  }
+  foreach net $trunk {
+    dict set clock_class [$net getName] trunk
+  }
+  foreach net $leaf {
+    dict set clock_class [$net getName] leaf
+  }
+}
+
+# Find the clock load pins of one class over a limit at a corner
+# Loads on a leaf net are register and SRAM clock pins, and loads on a
+# trunk net are inputs of tree cells.
+proc slow_clock_pins {corner class limit} {
+  global clock_class
+  set iterms {}
+  foreach name [slow_pins $corner $limit] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $clock_class [$net getName]]
+        && [dict get $clock_class [$net getName]] eq $class} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# Count the pins over the transition limits at each corner
+proc report_slew_counts {label} {
+  global flow_corners data_slew_limit clock_slew_limit build_dir
+  classify_clock_nets
+  set report [open $build_dir/reports/${label}_slew.rpt w]
+  foreach corner $flow_corners {
+    set data [llength [slow_pins $corner $data_slew_limit]]
+    set clock [llength [slow_clock_pins $corner leaf $clock_slew_limit]]
+    set line [format "%-3s %4d pins over %d ps, %4d clock pins over %d ps" $corner $data \
+      $data_slew_limit $clock $clock_slew_limit]
+    puts "Slew $label: $line"
+    puts $report $line
+  }
+  close $report
+}
+
+# Record every cell's master, place and nets
+proc snapshot_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] $nets]
+  }
+  return $cells
+}
+
+# Tell whether two masters differ only in Vt
+# The three flavours share their layout footprint and pins.
+proc same_footprint {first second} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $first {} first
+  regsub {_ASAP7_75t_(L|R|SL)$} $second {} second
+  return [expr {$first eq $second}]
+}
+
+# List the cells that are new, moved or of a new footprint
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $before $name] master x y orient
+    lassign [$inst getLocation] new_x new_y
+    if {$new_x != $x || $new_y != $y || [$inst getOrient] ne $orient
+        || ![same_footprint $master [[$inst getMaster] getName]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Legalize the changed cells with every other cell locked
+proc legalize_changed {before} {
+  set changed [dict create]
+  foreach inst [changed_cells $before] {
+    dict set changed [$inst getName] $inst
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Legalized [dict size $changed] changed cells with [llength $locked] cells locked"
+}
+
+# Collect the nets whose pins changed or moved
+# Removed cells count through the nets they had.
+proc changed_nets {before} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [changed_cells $before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+    if {[dict exists $before [$inst getName]]} {
+      foreach name [lindex [dict get $before [$inst getName]] 4] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+          dict set nets $name $net
+        }
+      }
+    }
+  }
+  dict for {name record} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      foreach net_name [lindex $record 4] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+          dict set nets $net_name $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Estimate the nets of cells that moved or are new
+# Their extracted parasitics no longer fit, and the timer is told to
+# compute the delays again.
+proc estimate_nets {insts} {
+  set names {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $names] {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  sta::delays_invalid
+}
+
+# Find the driving pin of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Step a clock buffer up to the next strength in SLVT
+proc stronger_clock_buffer {master} {
+  if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+    return ""
+  }
+  set ladder {2 4 8 12f}
+  set index [lsearch -exact $ladder $size]
+  if {$index < 0 || $index == [llength $ladder] - 1} {
+    return ""
+  }
+  return BUFx[lindex $ladder [expr {$index + 1}]]_ASAP7_75t_SL
+}
+
+# Split a clock net between its driver and a copy of it
+# The copy is driven from the same input net, sits at the middle of the
+# loads on the far side of the net, and takes those loads, so the tree
+# keeps its depth.
+proc split_clock_net {driver prefix} {
+  global split_count
+  incr split_count
+  set block [ord::get_db_block]
+  set input [[$driver findITerm A] getNet]
+  set output [[$driver findITerm Y] getNet]
+  lassign [$driver getLocation] driver_x driver_y
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [expr {hypot($x - $driver_x, $y - $driver_y)}] $iterm $x $y]
+    }
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  if {[llength $far] == 0} {
+    return $driver
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    set sum_x [expr {$sum_x + [lindex $load 2]}]
+    set sum_y [expr {$sum_y + [lindex $load 3]}]
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] ${prefix}_$split_count]
+  set net [odb::dbNet_create $block ${prefix}_net_$split_count]
+  $net setSigType CLOCK
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $net
+  foreach load $far {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_connect
+  return $copy
+}
+
+# Pad the endpoints that miss a hold target in any corner
+# A delay cell goes in front of an endpoint only where its setup slack
+# can take the cell's late delay with the reserve left over. The cell is
+# the smallest of the ladder that covers the shortfall at FF.
+proc pad_hold {target setup_reserve prefix} {
+  global pad_count
+  set dbu [[ord::get_db_block] getDefUnits]
+  set ladder {BUFx2_ASAP7_75t_R 5 HB1xp67_ASAP7_75t_R 10 HB2xp67_ASAP7_75t_R 15 HB4xp67_ASAP7_75t_R 1000}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    # Read every path before the next query, which frees them
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $target] {
+      lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    set padded 0
+    set skipped 0
+    set pads {}
+    foreach endpoint $endpoints {
+      lassign $endpoint name slack
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        incr skipped
+        continue
+      }
+      set shortfall [expr {$target - $slack}]
+      foreach {cell covers} $ladder {
+        if {$shortfall <= $covers} {
+          break
+        }
+      }
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack ne "INF" && $setup_slack < $setup_reserve} {
+        incr skipped
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$inst getLocation] x y
+      incr pad_count
+      insert_buffer -buffer_cell $cell \
+        -load_pins [list $name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${prefix}_$pad_count \
+        -net_name ${prefix}_net_$pad_count
+      lappend pads [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+      incr padded
+    }
+    estimate_nets $pads
+    puts [format "Hold pass %d: %d endpoints below %d ps, %d padded, %d left" \
+      $pass [llength $endpoints] $target $padded $skipped]
+    if {$padded == 0} {
+      break
+    }
+  }
+}
+
+# Count the markers in a detailed router's DRC report
+proc drc_count {file} {
+  global build_dir
+  write_db $build_dir/eco.odb
+  puts "Saved $build_dir/eco.odb ahead of the DRC count"
+  if {![file exists $file]} {
+    error "No DRC report at $file"
+  }
+  set count 0
+  set report [open $file]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $report
+  return $count
+}

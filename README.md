@@ -11,36 +11,45 @@ long-life grade, with eight `fakeram7_128x64` SRAMs.
 
 ![Routed layout, M4 to M7, run signoff_second](doc/images/routed.png)
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The frozen RTL (commit c3f4727) has been
-taken from a build from empty to a routed database and a GDS in run
-signoff_second (commit 912f188), and the whole `signoff run` was run on it
-in both modes at SS, TT and FF (`-j 12 --record`, 68 minutes). Its
-verdict was SIGNOFF FAIL, but rtl, structure, crossings, routing, drc and
-record failed only on pending rows that their fixes had made stale, and
-those rows are now removed; the open classes are slack, clocks and
-electrical. lock, design, size, bench, coverage, mutants, gatesim (24 of
-24), equiv, placement, lvs, grid, macros, power, ir, parasitics, corners,
-sdc, constrained, exceptions and goals pass, the RTL proof pairs every
-register (729 of 48,811 compare points rest on random runs), and the
-routing and drc checks find nothing beyond the rules that stock blocks
-break too. Setup misses at one endpoint by 1.2 ps at SS in `func`, 272
-pins are over the 80 ps slew limit at SS, and 22 clock pins are over the
-50 ps clock slew limit at TT (worst 53.7 ps). Hold is met everywhere, but
-at FF only by 0.4 ps against the 6 ps that the constraints ask for. The
-project's own checks pass for scan shift, the four-state reset, the grade
-settings, the Vt share and utilization, and fail for the core clock's insertion delay
-(408.7 ps) and skew (83.6 ps) and for the clock layers. Every open item
-stands in `signoff/pending` with its figure and cause.
+Release 1.0 is **not signed off**. Its release run, release_1_0, is
+`make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record RUN=release_1_0` from
+a clean checkout with an empty `build/`: the whole flow from synthesis,
+the sign-off run, the hand-off views and the project's own checks. Until
+its record lands, the figures here are those of run signoff_second
+(commit 912f188, RTL c3f4727), whose verdict was SIGNOFF FAIL with three
+classes open (slack, clocks, electrical); every other class passed or had
+nothing to judge. These rows stay open, each with its best figure, its
+cause and the attempts made, in `signoff/pending`:
+
+| Open item | Best figure (run signoff_second) | Limit |
+|---|---|---|
+| Setup, func at SS | -1.2 ps at 1 of 32,797 endpoints | no failing endpoint |
+| Data slew | 272 pins over at SS, 55 at TT, 52 at FF | 80 ps |
+| Clock slew | 22 pins over at TT, worst 53.7 ps | 50 ps |
+| Hold margin | 0.4 ps at FF (22.3 at SS, 11.5 at TT) | at least 6 ps |
+| Core clock insertion delay at SS | 408.7 ps | at most 400 ps |
+| Core clock skew at SS | 83.6 ps | at most 55.5 ps |
+| Clock layers | trunk 74.3 um below M5 beyond the landings and 11.1 um above M6, leaf 87.8 um above M4 | 0 um each |
+
+The skew and the clock layers have had three attempts each, and their
+causes are read in `runs/clock_trials.rst`: the skew needs the rotate
+processors' gated branches rebuilt later in the tree, and the trunk's
+pieces below M5 come from the detailed router's pin access. The third
+attempt on the insertion delay, a trim of the routed tree, reached
+396.7 ps but has not been routed or signed off. The third attempt on
+setup, data slew, clock slew and hold, a routed ECO (run
+eco_routed_trial), stopped in detailed routing before sign-off, so those
+rows keep the figures of the second.
 
 | Work item | State |
 |---|---|
 | Specification, interface, review table, reference model, RTL, testbench, constraints, flow to global placement | Landed. |
 | Clock tree, hold padding, routing, ECO, finishing, GDS and hand-off view stages, own sign-off scripts, `make signoff` | Landed, and run to the GDS on the frozen RTL (run signoff_second). |
 | Second plan review, cases 1 to 6 | Landed in the RTL, the specification, the reference model and the bench. |
-| Closure: every sign-off class to SIGNOFF PASS with the clock on its planned layers | Open. Fixed since run signoff_first: placed setup, the clock pin wire, the clock gates, the delay chains, the clock routing classes, the RTL proof, the crossings, the unread inputs, the lost router patches and the router's last markers. Still open: the items in `signoff/pending`. |
-| Hand-off views, integration notes, release 1.0 | Open. The view scripts name their commit and run, bake the grade's derates into the timing models, check the abstract, compare the models with the block, and write the clock report. `doc/integration.rst` is written, with figures of run signoff_first still to be refreshed. The views have not been built from the database of run signoff_second. |
+| Closure: every sign-off class to SIGNOFF PASS with the clock on its planned layers | Open. The rows above remain. |
+| Hand-off views, integration notes, release 1.0 | Open. The views are built by `make signoff` beside the sign-off run, and `doc/integration.rst` takes its pin spans, insertion delays and model comparison from them (`doc/generated/`, now of the views of run signoff_second). The release run has not yet landed. |
 
 **RTL freeze** stands at commit c3f4727. The outline is fixed in the
 floorplan: die 162.054 x 226.876 um (36,766 um2), core 159.894 x 224.640
@@ -98,12 +107,23 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sign-off command
 | `make views` | Hand-off views in `build/views/`: LEF abstract, netlist, SDC, and Liberty and SPEF for SS, TT and FF, each from a session of its own, and their check. `RUN=NAME` names the run in their headers |
 | `make views-compare` | The timing models against the block's own timing at SS and FF, as `build/views/fluke_qrd_compare.rst` |
 | `make clock-report` | Routed clock length per layer as `build/views/fluke_qrd_clock_layers.rpt`, which fails on trunk wire below M5 |
-| `make signoff` | Everything to the GDS and the views, then the full `signoff run` and the project's own checks: scan shift, four-state reset, grade settings, clock layers, the clock report, skew and insertion delay, SLVT share and utilization |
+| `make signoff` | Everything to the GDS, then the full `signoff run` (`SIGNOFF_JOBS`, default 4, and `SIGNOFF_ARGS`, such as `--record`) beside the views, their comparison and `make doc-figures`, then the project's own checks side by side: scan shift, four-state reset, reset edges, grade settings, clock layers, the clock report, skew and insertion delay, SLVT share and utilization |
+| `make doc-figures` | The pin spans, clock insertion delays at SS, TT and FF, and model comparison of `doc/integration.rst`, written into `doc/generated/` from the views as they stand, each naming the commit and run of its views |
 | `make cells` | Cell count by unit (`build/synth/cells.rpt`) |
 | `python3 model/check_model.py` | Self-checks of the reference model and the schedule |
 | `python3 model/gen_cases.py` | Rewrites `tests/cases/` |
 | `scripts/reset_x.sh` | Four-state reset simulation in Icarus |
 | `make check-reset-edge` | The reset edge watch (`scripts/reset_edge.sh`): the bench's `reset_sync_edge` test under `tb/reset_edge_tb.sv`, which fails if a synchronized reset changes away from an edge of its clock. CI runs it. |
+
+To rebuild release 1.0 and its views from a clean checkout, run
+`make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record RUN=release_1_0`: from
+an empty `build/` it runs the whole flow first (3.5 hours in run
+signoff_second), then the sign-off run and the views (about 70 minutes
+side by side), and leaves the views in `build/views/`, the figures of the
+integration notes in `doc/generated/` and the run's figures in
+`runs/signoff.csv`. `make views views-compare clock-report RUN=NAME`
+rebuilds the views alone from the final database, and `make -j3
+doc-figures` their figures.
 
 `build/` is not committed. Every result is rebuilt from the committed files.
 On this machine `make ci` took 40 minutes on a clean clone of commit
