@@ -401,8 +401,9 @@ Open items
 ----------
 
 Release 1.0 is not signed off. Its views come from the database that its
-release run signs. The figures below are of run signoff_second, and
-``signoff/pending`` lists each open item with its figure. What they mean for you at the chip top:
+release run, release_1_0, signed. The figures below are that run's, and
+``signoff/pending`` lists each open item with its figure. What they mean
+for you at the chip top:
 
 - Setup misses by 1.2 ps at one internal endpoint at SS. No port path is
   affected.

@@ -8,9 +8,12 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEWS_ODB ?= $(FLOW)/final.odb
 
 # Commit and run named in each view
-# A checkout with changes to tracked files counts as dirty. RUN names the
-# run and defaults to the commit.
-COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo -dirty)
+# A checkout with changes to tracked files counts as dirty. The files that
+# make signoff itself writes (the integration notes' figures and the
+# recorded sign-off figures) are left out, since otherwise the views built
+# after them in the same run would name a dirty commit. RUN names the run
+# and defaults to the commit.
+COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!doc/generated' ':!runs/signoff.csv' || echo -dirty)
 RUN ?= $(COMMIT)
 
 VIEW_CORNERS := SS TT FF

@@ -3,7 +3,7 @@ Runs
 
 This folder keeps the table of flow runs and a short record of each run
 that decided something. ``signoff.csv`` is written by ``signoff run
---record``, last by run signoff_second. A run is named after its record. Slack is setup
+--record``, last by run release_1_0. A run is named after its record. Slack is setup
 slack of the core clock at the slow corner in func mode, with the
 long-life grade's derates and the clock uncertainties, on wires estimated
 from placement up to the clock tree, and from global routing or extracted
@@ -220,6 +220,15 @@ standard cell area without tap cells.
      - 0
      - 1,112 (router, second iteration)
      -
+   * - `release_1_0 <release_1_0.rst>`_
+     - 3a83817
+     - release run from empty, SIGNOFF OPEN; slack, clocks and electrical open
+     - -0.001
+     - -0.001
+     - +0.000
+     - 0
+     - 0 (router); drc passes
+     - 19,750
    * - `check_floorplan_fault <check_floorplan_fault.rst>`_
      - a471552
      - check

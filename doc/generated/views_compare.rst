@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from the comparison fluke_qrd_compare.rst of commit d86fcdf, run signoff_second.
+   from the comparison fluke_qrd_compare.rst of commit 3a83817, run release_1_0.
    Edits here are lost at the next run.
 
-Run signoff_second, commit d86fcdf.
+Run release_1_0, commit 3a83817.
 
 .. list-table::
    :header-rows: 1

@@ -9,21 +9,23 @@ coefficients to the canceller over valid/ready links. An AHB-Lite slave
 controls it. It is one flat block, `fluke_qrd`, on ASAP7 at 900 MHz in the
 long-life grade, with eight `fakeram7_128x64` SRAMs.
 
-![Routed layout, M4 to M7, run signoff_second](doc/images/routed.png)
+![Routed layout, M4 to M7, run release_1_0](doc/images/routed.png)
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. Its release run, release_1_0, is
-`make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record RUN=release_1_0` from
-a clean checkout with an empty `build/`: the whole flow from synthesis,
-the sign-off run, the hand-off views and the project's own checks. Until
-its record lands, the figures here are those of run signoff_second
-(commit 912f188, RTL c3f4727), whose verdict was SIGNOFF FAIL with three
-classes open (slack, clocks, electrical); every other class passed or had
-nothing to judge. These rows stay open, each with its best figure, its
-cause and the attempts made, in `signoff/pending`:
+Release 1.0 is **not signed off**. Its figures come from run
+release_1_0, made from a clean clone of commit 3a83817 with an empty
+`build/` by `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record
+RUN=release_1_0`. The run built the frozen RTL (commit c3f4727) from
+synthesis to the GDS, ran the whole sign-off beside the hand-off views,
+and ran the project's own checks (record in `runs/release_1_0.rst`). It
+rebuilt the database of run signoff_second exactly, and every figure
+equals that run's. The verdict is SIGNOFF OPEN with three classes open
+(slack, clocks, electrical). Every other class passes or has nothing to
+judge. These rows stay open, each with its best figure, its cause and the
+attempts made, in `signoff/pending`:
 
-| Open item | Best figure (run signoff_second) | Limit |
+| Open item | Best figure (run release_1_0) | Limit |
 |---|---|---|
 | Setup, func at SS | -1.2 ps at 1 of 32,797 endpoints | no failing endpoint |
 | Data slew | 272 pins over at SS, 55 at TT, 52 at FF | 80 ps |
@@ -49,7 +51,7 @@ rows keep the figures of the second.
 | Clock tree, hold padding, routing, ECO, finishing, GDS and hand-off view stages, own sign-off scripts, `make signoff` | Landed, and run to the GDS on the frozen RTL (run signoff_second). |
 | Second plan review, cases 1 to 6 | Landed in the RTL, the specification, the reference model and the bench. |
 | Closure: every sign-off class to SIGNOFF PASS with the clock on its planned layers | Open. The rows above remain. |
-| Hand-off views, integration notes, release 1.0 | Open. The views are built by `make signoff` beside the sign-off run, and `doc/integration.rst` takes its pin spans, insertion delays and model comparison from them (`doc/generated/`, now of the views of run signoff_second). The release run has not yet landed. |
+| Hand-off views, integration notes, release 1.0 | Release 1.0 is out from the best routed database, not signed off (run release_1_0). `make signoff` builds the views beside the sign-off run, and `doc/integration.rst` takes its pin spans, insertion delays and model comparison from those of run release_1_0 (`doc/generated/`). |
 
 **RTL freeze** stands at commit c3f4727. The outline is fixed in the
 floorplan: die 162.054 x 226.876 um (36,766 um2), core 159.894 x 224.640
@@ -63,11 +65,9 @@ specification (section Size) gives the count by unit and the reasons.
 
 ## Targets and measured results
 
-Layout, timing and sign-off figures come from run signoff_second (commit
-912f188, RTL c3f4727, `signoff run -j 12 --record`), as do the bench and
-mutant figures. The coverage percentages are those of the CI run of commit
-e9d40df, whose RTL and bench are this run's; the coverage check passed
-again in run signoff_second.
+Layout, timing, sign-off, bench, mutant and coverage figures come from
+run release_1_0 (commit 3a83817, RTL c3f4727), and equal those of run
+signoff_second (commit 912f188).
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
@@ -117,27 +117,27 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sign-off command
 
 To rebuild release 1.0 and its views from a clean checkout, run
 `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record RUN=release_1_0`: from
-an empty `build/` it runs the whole flow first (3.5 hours in run
-signoff_second), then the sign-off run and the views (about 70 minutes
-side by side), and leaves the views in `build/views/`, the figures of the
-integration notes in `doc/generated/` and the run's figures in
-`runs/signoff.csv`. `make views views-compare clock-report RUN=NAME`
-rebuilds the views alone from the final database, and `make -j3
-doc-figures` their figures.
+an empty `build/` it runs the whole flow first (1 hour 49 minutes in run
+release_1_0), then the sign-off run with the views beside it (62
+minutes), then the own checks (13 minutes). It leaves the views in
+`build/views/`, the figures of the integration notes in `doc/generated/`
+and the run's figures in `runs/signoff.csv`. `make views views-compare
+clock-report RUN=NAME` rebuilds the views alone from the final database,
+and `make -j3 doc-figures` their figures.
 
 `build/` is not committed. Every result is rebuilt from the committed files.
-On this machine `make ci` took 40 minutes on a clean clone of commit
-912f188, run as `.ci/run` with an empty HOME while a flow run shared the
-machine: `make -j 4` runs the sign-off subset (17 minutes, mutants the
-longest part) beside synthesis (12 minutes) and placement (18 minutes),
+On this machine `make ci` took 22 minutes on a clean clone of commit
+3a83817, run as `.ci/run` with an empty HOME while the flow of run
+release_1_0 shared the machine: `make -j 4` runs the sign-off subset
+(11 minutes, mutants the longest part) beside synthesis and placement,
 and the early sign-off runs its six timing sessions at once. Early
 sign-off on the placed database passes placement (taps), sdc, constrained
-and exceptions in both modes at SS, TT and FF. In run signoff_second the
-flow took 3.5 hours from the start of synthesis to the GDS, with other
-runs on the machine: synthesis 35 minutes, placement 20, the clock tree
-12, repair after the tree 32, global routing 21, detailed routing 70 (12
-threads, 21.6 GB at its peak), the ECO 10, and finishing and the GDS 3.
-`signoff run -j 12 --record` took 68 minutes, and wrote `runs/signoff.csv`.
+and exceptions in both modes at SS, TT and FF. In run release_1_0 the
+flow took 1 hour 49 minutes from the start of synthesis to the GDS:
+synthesis 6 minutes, placement 12.5, the clock tree 6.5, repair after the
+tree 15.5, global routing 13.5, detailed routing 42.5 (12 threads, 21.6
+GB at its peak), and the ECO, finishing and the GDS 12. The same flow
+took 3.5 hours in run signoff_second, with more runs beside it.
 
 ## Documents
 
