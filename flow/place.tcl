@@ -44,6 +44,37 @@ source flow/stitch.tcl
 # Read the constraints again, which time each scan port by its chain
 read_func_constraints
 
+# Move each output port's buffer beside its pin
+# buffer_ports leaves these buffers beside the logic, where they drive the
+# long wire to the pin: in run signoff_second the output ports were the
+# worst data transitions (scan_out[7] 309 ps, pim_coef_data[27] 222 ps at
+# SS). Beside the pin the buffer drives the pin alone, and the long wire
+# moves to its input, where repair_design buffers it.
+step "Moving the output port buffers to their pins"
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set drivers [[$bterm getNet] getITerms]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set buffer [[lindex $drivers 0] getInst]
+  set master [$buffer getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "Output port buffers moved to their pins: $moved"
+
 # Repair slew, capacitance and fanout, then setup, then legalize
 # The worst placed paths are the rotate processors' partial products,
 # whose operand registers fan out through four levels of buffers. Setup is

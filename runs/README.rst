@@ -229,6 +229,15 @@ standard cell area without tap cells.
      - 0
      - 0 (router); drc passes
      - 19,750
+   * - `place_port_buffers <place_port_buffers.rst>`_
+     - 3a83817 and a placement change
+     - global route, trial of output port buffers at their pins
+     - -0.084
+     - -7.225
+     -
+     - 0
+     -
+     - 
    * - `check_floorplan_fault <check_floorplan_fault.rst>`_
      - a471552
      - check

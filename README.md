@@ -50,7 +50,7 @@ rows keep the figures of the second.
 | Specification, interface, review table, reference model, RTL, testbench, constraints, flow to global placement | Landed. |
 | Clock tree, hold padding, routing, ECO, finishing, GDS and hand-off view stages, own sign-off scripts, `make signoff` | Landed, and run to the GDS on the frozen RTL (run signoff_second). |
 | Second plan review, cases 1 to 6 | Landed in the RTL, the specification, the reference model and the bench. |
-| Closure: every sign-off class to SIGNOFF PASS with the clock on its planned layers | Open. The rows above remain. |
+| Closure: every sign-off class to SIGNOFF PASS with the clock on its planned layers | Open. The rows above remain. Since release 1.0, placement puts each output port's buffer at its pin, which took the output ports off the slew list at global route (run place_port_buffers). That change has not been routed or signed off, so main's flow is no longer the one that gave the figures above. |
 | Hand-off views, integration notes, release 1.0 | Release 1.0 is out from the best routed database, not signed off (run release_1_0). `make signoff` builds the views beside the sign-off run, and `doc/integration.rst` takes its pin spans, insertion delays and model comparison from those of run release_1_0 (`doc/generated/`). |
 
 **RTL freeze** stands at commit c3f4727. The outline is fixed in the
