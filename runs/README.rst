@@ -238,6 +238,15 @@ standard cell area without tap cells.
      - 0
      -
      - 
+   * - `eco_two_rounds <eco_two_rounds.rst>`_
+     - d4d1b39
+     - routed ECO in two rounds on the release database, partial sign-off
+     - -0.000
+     - -0.000
+     - +0.010
+     - 0
+     - 0 (router)
+     -
    * - `check_floorplan_fault <check_floorplan_fault.rst>`_
      - a471552
      - check

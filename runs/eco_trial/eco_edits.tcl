@@ -363,3 +363,197 @@ proc drc_count {file} {
   close $report
   return $count
 }
+
+# Step a clock driver up to the next strength in SLVT
+# Buffers go up to BUFx24 and clock gates up to ICGx5, so that a slow net
+# is split only when its driver is already the strongest of its kind.
+proc stronger_clock_driver {master} {
+  if {[regexp {^BUFx([0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+    set ladder {2 4 8 12f 16f 24}
+    set prefix BUFx
+  } elseif {[regexp {^ICGx([0-9]+)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+    set ladder {1 2 3 4 5}
+    set prefix ICGx
+  } else {
+    return ""
+  }
+  set index [lsearch -exact $ladder $size]
+  if {$index < 0 || $index == [llength $ladder] - 1} {
+    return ""
+  }
+  return $prefix[lindex $ladder [expr {$index + 1}]]_ASAP7_75t_SL
+}
+
+# Count the standard cells and the SLVT cells among them
+proc slvt_count {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+      incr cells
+      if {$vt eq "SL"} {
+        incr slvt
+      }
+    }
+  }
+  return [list $cells $slvt]
+}
+
+# Return the value at a fraction of a sorted list
+proc list_fraction {values fraction} {
+  set values [lsort -real $values]
+  set index [expr {min([llength $values] - 1, int($fraction * [llength $values]))}]
+  return [lindex $values $index]
+}
+
+# Measure each pad cell's delay on the flow's own hold pads
+# Each candidate master is swapped onto up to 100 flow pads that drive one
+# pin, the arrivals at A and Y are read, and the pads are swapped back.
+# The late delay is the worst corner's (SS) at the 90th percentile, the
+# early delay the best corner's (FF) at the 10th.
+proc pad_cell_delays {masters} {
+  set db [ord::get_db]
+  set samples {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "HB4xp67_ASAP7_75t_R"
+        || ![regexp {^[A-Za-z0-9_]+$} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] != 2 || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    lappend samples $inst
+    if {[llength $samples] >= 100} {
+      break
+    }
+  }
+  if {[llength $samples] == 0} {
+    error "No flow hold pad to measure the pad cells on"
+  }
+  set delays [dict create]
+  foreach master $masters {
+    foreach inst $samples {
+      $inst swapMaster [$db findMaster $master]
+    }
+    set late {}
+    set early {}
+    foreach inst $samples {
+      set input [get_pins [$inst getName]/A]
+      set output [get_pins [$inst getName]/Y]
+      foreach edge {rise fall} {
+        set values {}
+        foreach kind {max min} {
+          lappend values [get_property $input arrival_${kind}_$edge] [get_property $output arrival_${kind}_$edge]
+        }
+        lassign $values in_max out_max in_min out_min
+        if {[string is double -strict $in_max] && [string is double -strict $out_max]
+            && [string is double -strict $in_min] && [string is double -strict $out_min]} {
+          lappend late [expr {$out_max - $in_max}]
+          lappend early [expr {$out_min - $in_min}]
+        }
+      }
+    }
+    foreach inst $samples {
+      $inst swapMaster [$db findMaster HB4xp67_ASAP7_75t_R]
+    }
+    if {[llength $late] == 0} {
+      error "No arrival on the pads to measure $master"
+    }
+    dict set delays $master [list [list_fraction $late 0.9] [list_fraction $early 0.1]]
+    puts [format "Pad cell %-20s late %6.1f ps, early %6.1f ps, %d arcs" $master \
+      [list_fraction $late 0.9] [list_fraction $early 0.1] [llength $late]]
+  }
+  return $delays
+}
+
+# Pad the endpoints below a hold target in any corner
+# The cell is the smallest whose early delay covers the shortfall, or the
+# largest whose late delay the endpoint's setup slack can take with the
+# reserve left over. Setup slacks are read for every endpoint before the
+# first pad goes in, so that the pass needs one timing update.
+proc pad_hold_reserved {target reserve delays prefix} {
+  global pad_count
+  set dbu [[ord::get_db_block] getDefUnits]
+  set ladder [lsort -real -index 1 [lmap {master values} $delays {list $master {*}$values}]]
+
+  # Read the endpoints and their setup slack
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200000 -endpoint_path_count 1 \
+      -slack_max $target] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set candidates {}
+  set skipped_port 0
+  foreach endpoint $endpoints {
+    lassign $endpoint name slack
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      incr skipped_port
+      continue
+    }
+    lappend candidates [list $name $slack [get_property $pin slack_max]]
+  }
+
+  # Insert the pads
+  set padded 0
+  set partial 0
+  set skipped_setup 0
+  set pads {}
+  foreach candidate $candidates {
+    lassign $candidate name slack setup_slack
+    set shortfall [expr {$target - $slack}]
+    set chosen ""
+    foreach entry $ladder {
+      lassign $entry master late early
+      if {$setup_slack ne "INF" && $setup_slack < $late + $reserve} {
+        break
+      }
+      set chosen $master
+      if {$early >= $shortfall} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      incr skipped_setup
+      continue
+    }
+    if {[lindex [dict get $delays $chosen] 1] < $shortfall} {
+      incr partial
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    lassign [$inst getLocation] x y
+    incr pad_count
+    insert_buffer -buffer_cell $chosen \
+      -load_pins [list $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${prefix}_$pad_count \
+      -net_name ${prefix}_net_$pad_count
+    lappend pads [[net_driver [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst]
+    incr padded
+  }
+  estimate_nets $pads
+  puts [format "Hold padding: %d endpoints below %d ps, %d padded (%d short of the target), %d left for setup, %d ports" \
+    [llength $endpoints] $target $padded $partial $skipped_setup $skipped_port]
+  return $pads
+}
+
+# Legalize the changed cells and estimate the nets of those that moved
+# A move made outside the resizer leaves its nets marked invalid, and the
+# next resizer command then stops with EST-0104 unless they are estimated.
+proc legalize_and_estimate {before} {
+  set locations {}
+  foreach inst [changed_cells $before] {
+    lappend locations [list $inst [$inst getLocation]]
+  }
+  legalize_changed $before
+  set moved {}
+  foreach record $locations {
+    lassign $record inst location
+    if {[$inst getLocation] ne $location} {
+      lappend moved $inst
+    }
+  }
+  estimate_nets $moved
+  puts "Nets of [llength $moved] moved cells estimated again"
+}

@@ -1,0 +1,204 @@
+# Routed ECO, second round: hold pads and setup
+
+set flow_corners {SS TT FF}
+source flow/setup.tcl
+source flow/clock_nets.tcl
+source runs/eco_trial/eco_edits.tcl
+set out $::env(OUT)
+
+read_db $out/round1.odb
+setup_design
+read_flow_constraints
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Measure the pad cells on placement estimates
+# The measurement swaps masters outside the resizer, so it comes before
+# the full estimate that clears the parasitics it leaves invalid.
+step "Measuring the pad cells"
+estimate_parasitics -placement
+set pad_delays [pad_cell_delays {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+  HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+
+# Annotate every corner with the first round's parasitics
+# The clock changes of the first round are routed and extracted by now,
+# so hold is read on extracted clock nets, and only the nets that this
+# round changes or creates carry estimates.
+step "Reading the first round's parasitics"
+estimate_parasitics -placement
+read_routed_parasitics $out/round1.spef
+report_corners round2_before
+
+# Record the placement and connections before any edit
+set before [snapshot_cells]
+set_routing_layers -signal M2-M7 -clock M5-M6
+global_route -start_incremental
+
+# Move slow clock split copies beside the nearest other load of their input
+# The first round placed each copy at the middle of its far loads, which
+# put eco4_clock_split_4 177 um from the buffer that drives it, with 153 ps
+# at its input at SS. A copy over 72 ps goes beside the nearest other load
+# of its input net, so that the long wire moves to the output it drives.
+# This comes ahead of the hold padding, which then sees the new arrivals.
+step "Moving slow clock split copies"
+set slow [slow_pins SS 72]
+set copies {}
+foreach inst [$block getInsts] {
+  if {![string match eco4_clock_split_* [$inst getName]]
+      || [lsearch -exact $slow [$inst getName]/A] < 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest ne ""} {
+    $inst setLocation {*}[$nearest getLocation]
+    lappend copies $inst
+    puts "Moved [$inst getName] beside [$nearest getName]"
+  }
+}
+legalize_and_estimate $before
+estimate_nets $copies
+puts "Clock split copies moved: [llength $copies]"
+
+# Pad hold to 10 ps in every corner
+# Sign-off asks for 6 ps, and the other 4 ps cover the difference between
+# these estimates and the routed pads. An endpoint is padded only where its
+# setup slack at SS takes the pad's own late delay with 10 ps left over.
+step "Padding hold"
+set pad_count 0
+set hold_reserve 10
+set pads [pad_hold_reserved 10 $hold_reserve $pad_delays eco4_hold]
+legalize_and_estimate $before
+
+# Count the padded endpoints left with less setup slack than the reserve
+set tight 0
+foreach pad $pads {
+  foreach iterm [[[$pad findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set slack [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack ne "INF" && $slack < $hold_reserve} {
+      incr tight
+    }
+  }
+}
+puts "Padded endpoints below $hold_reserve ps of setup at SS: $tight"
+
+# Repair setup to 5 ps at SS, by sizing first
+step "Repairing setup by sizing"
+repair_timing -setup -setup_margin 5 -sequence "sizeup" \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 5
+legalize_and_estimate $before
+
+# Repair slew after the pads, then pad what the repairs took hold from
+step "Repairing slew after the pads"
+repair_design -slew_margin 10 -cap_margin 10
+legalize_and_estimate $before
+step "Padding hold again"
+set pads [pad_hold_reserved 10 $hold_reserve $pad_delays eco4_hold]
+legalize_and_estimate $before
+puts "Hold pads in this round: $pad_count"
+
+# Swap what is left to SLVT along the failing paths
+# The flavours share footprints, so a swap leaves the routes as they are.
+# The swaps stop at 26% of the cells, 2% short of the SLVT ceiling. They
+# come last because a swap outside the resizer would stop the next
+# resizer command (EST-0104), and re-estimating their nets would throw
+# away extracted values that still hold.
+step "Swapping failing paths to SLVT"
+lassign [slvt_count] cells slvt
+set slvt_ceiling [expr {int(0.26 * $cells)}]
+set swapped_total 0
+for {set pass 1} {$pass <= 8} {incr pass} {
+  # Read every path before the first swap, which frees them
+  set names {}
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 5]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      lappend names [get_full_name [get_property $point pin]]
+    }
+  }
+  set failing [llength $paths]
+  set swapped 0
+  foreach name [lsort -unique $names] {
+    if {![string match */* $name] || $slvt >= $slvt_ceiling} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base vt] || [string match HB* $master]
+        || [string match ICG* $master]} {
+      continue
+    }
+    set faster [$db findMaster ${base}SL]
+    if {$faster eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $faster
+    incr swapped
+    incr slvt
+  }
+  incr swapped_total $swapped
+  puts [format "Swap pass %d: %d endpoints below 5 ps, %d cells swapped, SLVT %.1f%% of %d cells" \
+    $pass $failing $swapped [expr {100.0 * $slvt / $cells}] $cells]
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "Cells swapped to SLVT: $swapped_total"
+
+# Count the hold endpoints that the swaps left below 10 ps
+set short 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200000 -endpoint_path_count 1 -slack_max 10] {
+  incr short
+}
+puts "Endpoints below 10 ps of hold after the swaps: $short"
+
+# Check the result before routing
+check_placement -verbose
+report_corners round2_edited
+report_slew_counts round2_edited
+
+# Destroy the wires of every net whose pins changed or moved
+step "Routing the changed nets globally"
+classify_clock_nets
+set changed [changed_nets $before]
+set clock_changed {}
+dict for {name net} $changed {
+  if {[dict exists $clock_class $name]} {
+    lappend clock_changed $net
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Nets to route again: [dict size $changed], clock nets among them: [llength $clock_changed]"
+global_route -end_incremental -congestion_report_file $out/round2_congestion.rpt
+
+# Route the changed clock nets in a pass of their own
+if {[llength $clock_changed] > 0} {
+  foreach net $clock_changed {
+    grt::add_net_to_route $net
+  }
+  set_routing_layers -signal M2-M4 -clock M5-M6
+  global_route -verbose
+  set_routing_layers -signal M2-M7 -clock M5-M6
+}
+
+# Save for the detailed router
+write_db $out/round2_groute.odb
+puts "Saved $out/round2_groute.odb"
+step "Finished"

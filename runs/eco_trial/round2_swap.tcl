@@ -1,0 +1,134 @@
+# Routed ECO, Vt swaps on the second round's extracted parasitics
+
+set flow_corners {SS TT FF}
+source flow/setup.tcl
+source flow/clock_nets.tcl
+source runs/eco_trial/eco_edits.tcl
+set out $::env(OUT)
+
+read_db $out/round2.odb
+setup_design
+read_flow_constraints
+read_routed_parasitics $out/round2.spef
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Swap one cell to SLVT and remember its old master
+# Delay cells, clock gates and hold pads keep their flavour, so that no
+# hold repair is undone.
+proc swap_to_slvt {inst} {
+  global db swaps slvt slvt_ceiling
+  set master [[$inst getMaster] getName]
+  if {$slvt >= $slvt_ceiling || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base vt]
+      || [string match HB* $master] || [string match ICG* $master]
+      || [string match -nocase *hold* [$inst getName]]} {
+    return 0
+  }
+  set faster [$db findMaster ${base}SL]
+  if {$faster eq "NULL"} {
+    return 0
+  }
+  if {![dict exists $swaps [$inst getName]]} {
+    dict set swaps [$inst getName] $master
+  }
+  $inst swapMaster $faster
+  incr slvt
+  return 1
+}
+
+# Swap the cells of paths below 2 ps of setup at SS
+# The flavours share footprints and pins, so every route stands.
+step "Swapping failing setup paths to SLVT"
+lassign [slvt_count] cells slvt
+set slvt_ceiling [expr {int(0.26 * $cells)}]
+set swaps [dict create]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  # Read every path before the first swap, which frees them
+  set names {}
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 2]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      lappend names [get_full_name [get_property $point pin]]
+    }
+  }
+  set swapped 0
+  foreach name [lsort -unique $names] {
+    if {[string match */* $name]} {
+      incr swapped [swap_to_slvt [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]]
+    }
+  }
+  puts [format "Setup swap pass %d: %d endpoints below 2 ps, %d cells swapped, SLVT %.1f%%" \
+    $pass [llength $paths] $swapped [expr {100.0 * $slvt / $cells}]]
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# Swap the drivers of data pins over the 80 ps limit at SS
+step "Swapping drivers of slow data pins to SLVT"
+set swapped 0
+foreach name [slow_pins SS 80] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver ne "NULL"} {
+    incr swapped [swap_to_slvt [$driver getInst]]
+  }
+}
+puts "Drivers of slow pins swapped: $swapped"
+
+# Take back the swaps on paths below 8 ps of hold in any corner
+step "Checking hold after the swaps"
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set names {}
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 8]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      lappend names [get_full_name [get_property $point pin]]
+    }
+  }
+  set restored 0
+  foreach name [lsort -unique $names] {
+    if {![string match */* $name]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    if {[dict exists $swaps [$inst getName]] && [string match *_SL [[$inst getMaster] getName]]} {
+      $inst swapMaster [$db findMaster [dict get $swaps [$inst getName]]]
+      dict unset swaps [$inst getName]
+      incr slvt -1
+      incr restored
+    }
+  }
+  puts "Hold pass $pass: [llength $paths] endpoints below 8 ps, $restored swaps taken back"
+  if {$restored == 0} {
+    break
+  }
+}
+puts "Cells swapped to SLVT: [dict size $swaps]"
+
+# Report on the same parasitics, since no wire changed
+report_corners eco4
+report_slew_counts eco4
+lassign [slvt_count] cells slvt
+puts [format "Cells: %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
+# Apply the swaps to a fresh copy of the routed database
+# The flow's ECO saves its swaps the same way, so that the saved wires are
+# exactly those that the router wrote, patches included.
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $out/round2.odb
+set routed_block [[$routed_db getChip] getBlock]
+dict for {name master} $swaps {
+  set inst [$routed_block findInst $name]
+  set cell [$routed_db findMaster [[[$block findInst $name] getMaster] getName]]
+  if {$inst eq "NULL" || $cell eq "NULL"} {
+    error "Swap of $name cannot be applied to the routed database"
+  }
+  $inst swapMaster $cell
+}
+odb::write_db $routed_db $out/eco4.odb
+puts "Saved $out/eco4.odb with [dict size $swaps] swaps on $out/round2.odb"
+step "Finished"

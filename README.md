@@ -45,6 +45,15 @@ setup, data slew, clock slew and hold, a routed ECO (run
 eco_routed_trial), stopped in detailed routing before sign-off, so those
 rows keep the figures of the second.
 
+After the release, a routed ECO in two rounds on the release database
+(run eco_two_rounds, a trial that `make` does not rebuild) converged with
+no routing violation. On sign-off's reading of slack, clocks and
+electrical it met the hold margin at every corner (10.0 ps at FF), took
+the pins over 80 ps from 272 to 9 at SS and the clock pins over 50 ps from
+22 to 6 at TT, and left setup 0.11 ps short at one endpoint. It worsened
+the clock layers and the core clock's insertion delay. It is the base of
+the flow's next ECO stage.
+
 | Work item | State |
 |---|---|
 | Specification, interface, review table, reference model, RTL, testbench, constraints, flow to global placement | Landed. |
