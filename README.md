@@ -20,7 +20,11 @@ RUN=release_1_0`. The run built the frozen RTL (commit c3f4727) from
 synthesis to the GDS, ran the whole sign-off beside the hand-off views,
 and ran the project's own checks (record in `runs/release_1_0.rst`). It
 rebuilt the database of run signoff_second exactly, and every figure
-equals that run's. The verdict is SIGNOFF OPEN with three classes open
+equals that run's. The release commit is d4d1b39. It adds the run's
+record and figures to the files of 3a83817, and has the views name their
+commit without the files that `make signoff` writes itself. Main has
+moved on since (a placement change, the finishing stage's make target and
+a routed ECO trial, below). The verdict is SIGNOFF OPEN with three classes open
 (slack, clocks, electrical). Every other class passes or has nothing to
 judge. These rows stay open, each with its best figure, its cause and the
 attempts made, in `signoff/pending`:
@@ -136,8 +140,8 @@ and `make -j3 doc-figures` their figures.
 
 `build/` is not committed. Every result is rebuilt from the committed files.
 On this machine `make ci` took 22 minutes on a clean clone of commit
-3a83817, run as `.ci/run` with an empty HOME while the flow of run
-release_1_0 shared the machine: `make -j 4` runs the sign-off subset
+3a83817 and 26 minutes on one of commit ba25370, run as `.ci/run` with an
+empty HOME while flow or sign-off runs shared the machine: `make -j 4` runs the sign-off subset
 (11 minutes, mutants the longest part) beside synthesis and placement,
 and the early sign-off runs its six timing sessions at once. Early
 sign-off on the placed database passes placement (taps), sdc, constrained
