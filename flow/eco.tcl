@@ -1,136 +1,135 @@
-# Setup repair on the routed database
+# Routed ECO, last step: Vt swaps on the second round's extracted parasitics
+# The swaps change no wire, so the saved database keeps the second
+# round's routes as the router wrote them.
 
-set flow_corners {SS FF}
+set flow_corners {SS TT FF}
 source flow/setup.tcl
-source flow/extract.tcl
+source flow/clock_nets.tcl
+source flow/eco_procs.tcl
 
-read_db $build_dir/routed.odb
+read_db $build_dir/eco2.odb
 setup_design
 read_flow_constraints
-extract_routed
-report_stage eco_before
-
-# Swap the cells of paths within 5 ps of failing to SLVT
-# The three flavours share footprints and pins, so the routes stand as they
-# are. Each pass needs one timing update on the extracted parasitics. The
-# swaps stop short of the 28% SLVT ceiling with a margin of 2% of the cells.
-step "Swapping failing paths to SLVT"
+read_routed_parasitics $build_dir/eco2.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
-    incr cells
-    if {$vt eq "SL"} {
-      incr slvt
-    }
+
+# Swap one cell to SLVT and remember its old master
+# Delay cells, clock gates and hold pads keep their flavour, so that no
+# hold repair is undone.
+proc swap_to_slvt {inst} {
+  global db swaps slvt slvt_ceiling
+  set master [[$inst getMaster] getName]
+  if {$slvt >= $slvt_ceiling || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base vt]
+      || [string match HB* $master] || [string match ICG* $master]
+      || [string match -nocase *hold* [$inst getName]]} {
+    return 0
   }
+  set faster [$db findMaster ${base}SL]
+  if {$faster eq "NULL"} {
+    return 0
+  }
+  if {![dict exists $swaps [$inst getName]]} {
+    dict set swaps [$inst getName] $master
+  }
+  $inst swapMaster $faster
+  incr slvt
+  return 1
 }
+
+# Swap the cells of paths below 2 ps of setup at SS
+# The flavours share footprints and pins, so every route stands.
+step "Swapping failing setup paths to SLVT"
+lassign [slvt_count] cells slvt
 set slvt_ceiling [expr {int(0.26 * $cells)}]
 set swaps [dict create]
-for {set pass 1} {$pass <= 12} {incr pass} {
-  set swapped 0
-  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 5]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  # Read every path before the first swap, which frees them
+  set names {}
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 2]
   foreach path $paths {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {![string match */* [get_full_name $pin]]} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base vt] || [string match HB* $master]
-          || [string match ICG* $master]} {
-        continue
-      }
-      set faster [$db findMaster ${base}SL]
-      if {$faster eq "NULL" || $slvt >= $slvt_ceiling} {
-        continue
-      }
-      $inst swapMaster $faster
-      dict set swaps [$inst getName] [$faster getName]
-      incr swapped
-      incr slvt
+      lappend names [get_full_name [get_property $point pin]]
     }
   }
-  puts [format "Swap pass %d: %d failing endpoints, %d cells swapped, SLVT %.1f%% of %d cells" \
-    $pass [llength $paths] $swapped [expr {100.0 * $slvt / $cells}] $cells]
+  set swapped 0
+  foreach name [lsort -unique $names] {
+    if {[string match */* $name]} {
+      incr swapped [swap_to_slvt [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]]
+    }
+  }
+  puts [format "Setup swap pass %d: %d endpoints below 2 ps, %d cells swapped, SLVT %.1f%%" \
+    $pass [llength $paths] $swapped [expr {100.0 * $slvt / $cells}]]
   if {$swapped == 0} {
     break
   }
 }
 
-# Slow the short paths that miss hold
-# Cells on a failing hold path go back to RVT where their setup slack can
-# take it, which again keeps every route.
-step "Swapping failing hold paths to RVT"
-set setup_reserve 100
+# Swap the drivers of data pins over the 80 ps limit at SS
+step "Swapping drivers of slow data pins to SLVT"
+set swapped 0
+foreach name [slow_pins SS 80] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver ne "NULL"} {
+    incr swapped [swap_to_slvt [$driver getInst]]
+  }
+}
+puts "Drivers of slow pins swapped: $swapped"
+
+# Take back the swaps on paths below 8 ps of hold in any corner
+step "Checking hold after the swaps"
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set swapped 0
-  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
-
-  # Collect the driver pins first, because a slack query after a swap
-  # frees the paths (reading them afterwards crashed with signal 11)
-  set drivers {}
+  set names {}
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 8]
   foreach path $paths {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[string match */* [get_full_name $pin]] && [get_property $pin direction] eq "output"} {
-        lappend drivers [get_full_name $pin]
-      }
+      lappend names [get_full_name [get_property $point pin]]
     }
   }
-  set failing [llength $paths]
-  foreach name [lsort -unique $drivers] {
-    set pin [get_pins $name]
-    set setup_slack [get_property $pin slack_max]
-    if {$setup_slack ne "INF" && $setup_slack < $setup_reserve} {
+  set restored 0
+  foreach name [lsort -unique $names] {
+    if {![string match */* $name]} {
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> base vt] || [string match ICG* $master]} {
-      continue
-    }
-    set slower [$db findMaster ${base}R]
-    if {$slower eq "NULL"} {
-      continue
-    }
-    $inst swapMaster $slower
-    dict set swaps [$inst getName] [$slower getName]
-    incr swapped
-    if {$vt eq "SL"} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    if {[dict exists $swaps [$inst getName]] && [string match *_SL [[$inst getMaster] getName]]} {
+      $inst swapMaster [$db findMaster [dict get $swaps [$inst getName]]]
+      dict unset swaps [$inst getName]
       incr slvt -1
+      incr restored
     }
   }
-  puts [format "Hold swap pass %d: %d failing endpoints, %d cells swapped" $pass $failing $swapped]
-  if {$swapped == 0} {
+  puts "Hold pass $pass: [llength $paths] endpoints below 8 ps, $restored swaps taken back"
+  if {$restored == 0} {
     break
   }
 }
+puts "Cells swapped to SLVT: [dict size $swaps]"
 
-# Report and save
-step "Reporting"
+# Report on the same parasitics, since no wire changed
+report_corners eco
+report_slew_counts eco
+lassign [slvt_count] cells slvt
+puts [format "Cells: %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
-# Save the swaps on a fresh copy of the routed database
-# Extraction drops the router's patches from the database in memory, and
-# a database saved after it lost them (23,209 M2 minimum-area markers and
-# the V1 enclosure markers at sign-off). The swaps are applied to a copy
-# read again from the file, which keeps every patch.
+# Apply the swaps to a fresh copy of the routed database
+# Extraction drops the router's patches from the database in memory, so
+# the swaps go onto a copy read again from the file, which keeps them.
 set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $build_dir/routed.odb
+odb::read_db $routed_db $build_dir/eco2.odb
 set routed_block [[$routed_db getChip] getBlock]
 dict for {name master} $swaps {
   set inst [$routed_block findInst $name]
-  set cell [$routed_db findMaster $master]
+  set cell [$routed_db findMaster [[[$block findInst $name] getMaster] getName]]
   if {$inst eq "NULL" || $cell eq "NULL"} {
-    error "Swap of $name to $master cannot be applied to the routed database"
+    error "Swap of $name cannot be applied to the routed database"
   }
   $inst swapMaster $cell
 }
 odb::write_db $routed_db $build_dir/eco.odb
-puts "Saved $build_dir/eco.odb with [dict size $swaps] swaps on the routed database"
-report_stage eco
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+puts "Saved $build_dir/eco.odb with [dict size $swaps] swaps on $build_dir/eco2.odb"
+step "Finished"

@@ -21,7 +21,8 @@ of skew. Read by sink, the spread is made by a few gated branches::
              335 to 340 ps       about 750   the gated registers of both rotate processors (gclk_regs, swap_clk)
 
 ``skew_trial.tcl`` times the routed database with its extracted SPEF and
-runs ``trim_clock_skew`` (``skew_trim.tcl``). It removes a delay buffer
+runs ``trim_clock_skew`` (``skew_trim.tcl``, which the flow's ECO stage
+has taken into ``flow/eco_procs.tcl`` since commit 1b27c8a). It removes a delay buffer
 above sinks later than 396 ps, and adds an SLVT BUFx12f (17 ps) in front
 of the highest tree cell above sinks earlier than 347 ps, in up to three
 rounds. Changed nets are timed on their pin loads only, since they are not

@@ -7,7 +7,9 @@ over the 80 ps slew limit at SS, 22 clock pins over 50 ps at TT and 0.4 ps
 of hold at FF. This trial edits the routed database of that run and routes
 the changes, with ``eco_trial/eco.tcl`` and ``eco_trial/eco_edits.tcl``
 (``OUT`` names the output folder), from the repository root with the flow
-files of commit d86fcdf, at 6 threads. It did not finish.
+files of commit d86fcdf, at 6 threads. It did not finish. The scripts are
+in the repository up to commit 1b27c8a; the flow's ECO stage
+(``flow/eco_*.tcl``) has taken over their procedures since.
 
 Edits
 -----

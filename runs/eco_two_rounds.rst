@@ -16,7 +16,11 @@ round as an OpenROAD process of its own at 8 threads, the stage scripts
 ``eco_reroute.tcl``, ``eco_report.tcl`` and ``round2_swap.tcl``, and the
 procedures added to ``eco_edits.tcl``. They run from the repository root
 with ``OUT``, ``ECO_ROUND`` and ``ECO_DEADLINE`` set. The result is a
-trial, not a flow stage: ``make`` does not rebuild it.
+trial, not a flow stage: ``make`` does not rebuild it. The scripts are in
+the repository up to commit 1b27c8a; since then they are the flow's ECO
+stage (``flow/eco_round.tcl`` and the ``flow/eco_*.tcl`` it runs, see
+run signoff_third), with the changes that this record's last section
+asks for.
 
 Rounds
 ------

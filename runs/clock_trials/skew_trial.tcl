@@ -2,7 +2,7 @@
 
 set flow_corners {SS FF}
 source flow/setup.tcl
-source runs/clock_trials/skew_trim.tcl
+source flow/eco_procs.tcl
 
 # Read the routed database and its extracted parasitics
 read_db build/flow/routed.odb

@@ -1,12 +1,12 @@
-# Routed ECO, second round: hold pads and setup
+# Routed ECO, second round edits: hold pads, setup and slew on the first
+# round's extracted parasitics
 
 set flow_corners {SS TT FF}
 source flow/setup.tcl
 source flow/clock_nets.tcl
-source runs/eco_trial/eco_edits.tcl
-set out $::env(OUT)
+source flow/eco_procs.tcl
 
-read_db $out/round1.odb
+read_db $build_dir/eco1.odb
 setup_design
 read_flow_constraints
 set block [ord::get_db_block]
@@ -21,56 +21,19 @@ set pad_delays [pad_cell_delays {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_A
   HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
 # Annotate every corner with the first round's parasitics
-# The clock changes of the first round are routed and extracted by now,
-# so hold is read on extracted clock nets, and only the nets that this
-# round changes or creates carry estimates.
+# The first round's changes are routed and extracted by now, so hold is
+# read on extracted clock nets, and only the nets that this round changes
+# or creates carry estimates.
 step "Reading the first round's parasitics"
 estimate_parasitics -placement
-read_routed_parasitics $out/round1.spef
-report_corners round2_before
+read_routed_parasitics $build_dir/eco1.spef
+report_corners eco2_before
+report_slew_counts eco2_before
 
 # Record the placement and connections before any edit
 set before [snapshot_cells]
 set_routing_layers -signal M2-M7 -clock M5-M6
 global_route -start_incremental
-
-# Move slow clock split copies beside the nearest other load of their input
-# The first round placed each copy at the middle of its far loads, which
-# put eco4_clock_split_4 177 um from the buffer that drives it, with 153 ps
-# at its input at SS. A copy over 72 ps goes beside the nearest other load
-# of its input net, so that the long wire moves to the output it drives.
-# This comes ahead of the hold padding, which then sees the new arrivals.
-step "Moving slow clock split copies"
-set slow [slow_pins SS 72]
-set copies {}
-foreach inst [$block getInsts] {
-  if {![string match eco4_clock_split_* [$inst getName]]
-      || [lsearch -exact $slow [$inst getName]/A] < 0} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set nearest ""
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    set other [$iterm getInst]
-    if {$other eq $inst || ![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $other
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest ne ""} {
-    $inst setLocation {*}[$nearest getLocation]
-    lappend copies $inst
-    puts "Moved [$inst getName] beside [$nearest getName]"
-  }
-}
-legalize_and_estimate $before
-estimate_nets $copies
-puts "Clock split copies moved: [llength $copies]"
 
 # Pad hold to 10 ps in every corner
 # Sign-off asks for 6 ps, and the other 4 ps cover the difference between
@@ -79,7 +42,7 @@ puts "Clock split copies moved: [llength $copies]"
 step "Padding hold"
 set pad_count 0
 set hold_reserve 10
-set pads [pad_hold_reserved 10 $hold_reserve $pad_delays eco4_hold]
+set pads [pad_hold_reserved 10 $hold_reserve $pad_delays eco2_hold]
 legalize_and_estimate $before
 
 # Count the padded endpoints left with less setup slack than the reserve
@@ -108,7 +71,7 @@ step "Repairing slew after the pads"
 repair_design -slew_margin 10 -cap_margin 10
 legalize_and_estimate $before
 step "Padding hold again"
-set pads [pad_hold_reserved 10 $hold_reserve $pad_delays eco4_hold]
+set pads [pad_hold_reserved 10 $hold_reserve $pad_delays eco2_hold]
 legalize_and_estimate $before
 puts "Hold pads in this round: $pad_count"
 
@@ -140,7 +103,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base vt] || [string match HB* $master]
-        || [string match ICG* $master]} {
+        || [string match ICG* $master] || [string match *hold* [$inst getName]]} {
       continue
     }
     set faster [$db findMaster ${base}SL]
@@ -169,36 +132,12 @@ puts "Endpoints below 10 ps of hold after the swaps: $short"
 
 # Check the result before routing
 check_placement -verbose
-report_corners round2_edited
-report_slew_counts round2_edited
+report_corners eco2_edited
+report_slew_counts eco2_edited
 
-# Destroy the wires of every net whose pins changed or moved
+# Route the changed nets globally and save for the detailed router
 step "Routing the changed nets globally"
-classify_clock_nets
-set changed [changed_nets $before]
-set clock_changed {}
-dict for {name net} $changed {
-  if {[dict exists $clock_class $name]} {
-    lappend clock_changed $net
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "Nets to route again: [dict size $changed], clock nets among them: [llength $clock_changed]"
-global_route -end_incremental -congestion_report_file $out/round2_congestion.rpt
-
-# Route the changed clock nets in a pass of their own
-if {[llength $clock_changed] > 0} {
-  foreach net $clock_changed {
-    grt::add_net_to_route $net
-  }
-  set_routing_layers -signal M2-M4 -clock M5-M6
-  global_route -verbose
-  set_routing_layers -signal M2-M7 -clock M5-M6
-}
-
-# Save for the detailed router
-write_db $out/round2_groute.odb
-puts "Saved $out/round2_groute.odb"
+route_changed_nets $before $build_dir/reports/eco2_congestion.rpt
+write_db $build_dir/eco2_groute.odb
+puts "Saved $build_dir/eco2_groute.odb"
 step "Finished"

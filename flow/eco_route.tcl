@@ -1,4 +1,4 @@
-# Detailed routing of an ECO round
+# Detailed routing of a routed ECO round
 
 source flow/setup.tcl
 

@@ -1,4 +1,4 @@
-# Routing again the nets of pins without access point
+# Routed ECO: routing again the nets of pins without access point
 
 source flow/setup.tcl
 source flow/clock_nets.tcl

@@ -1,4 +1,4 @@
-# ECO edits on the routed database
+# Procedures of the routed ECO
 
 # Transition limits of the long-life grade (ps)
 set data_slew_limit 80
@@ -231,23 +231,13 @@ proc net_driver {net} {
   return NULL
 }
 
-# Step a clock buffer up to the next strength in SLVT
-proc stronger_clock_buffer {master} {
-  if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
-    return ""
-  }
-  set ladder {2 4 8 12f}
-  set index [lsearch -exact $ladder $size]
-  if {$index < 0 || $index == [llength $ladder] - 1} {
-    return ""
-  }
-  return BUFx[lindex $ladder [expr {$index + 1}]]_ASAP7_75t_SL
-}
-
 # Split a clock net between its driver and a copy of it
-# The copy is driven from the same input net, sits at the middle of the
-# loads on the far side of the net, and takes those loads, so the tree
-# keeps its depth.
+# The copy is driven from the same input net, sits beside the driver, and
+# takes the far half of the loads, so the tree keeps its depth. Run
+# eco_two_rounds placed the copy at the middle of its loads, which put one
+# 177 um from its driver with 153 ps at its input at SS. Beside the
+# driver, the input wire stays short and the copy, as strong as the
+# driver, takes the long wire at its output.
 proc split_clock_net {driver prefix} {
   global split_count
   incr split_count
@@ -267,16 +257,10 @@ proc split_clock_net {driver prefix} {
   if {[llength $far] == 0} {
     return $driver
   }
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    set sum_x [expr {$sum_x + [lindex $load 2]}]
-    set sum_y [expr {$sum_y + [lindex $load 3]}]
-  }
   set copy [odb::dbInst_create $block [$driver getMaster] ${prefix}_$split_count]
   set net [odb::dbNet_create $block ${prefix}_net_$split_count]
   $net setSigType CLOCK
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setLocation $driver_x $driver_y
   $copy setPlacementStatus PLACED
   [$copy findITerm A] connect $input
   [$copy findITerm Y] connect $net
@@ -287,81 +271,6 @@ proc split_clock_net {driver prefix} {
   }
   global_connect
   return $copy
-}
-
-# Pad the endpoints that miss a hold target in any corner
-# A delay cell goes in front of an endpoint only where its setup slack
-# can take the cell's late delay with the reserve left over. The cell is
-# the smallest of the ladder that covers the shortfall at FF.
-proc pad_hold {target setup_reserve prefix} {
-  global pad_count
-  set dbu [[ord::get_db_block] getDefUnits]
-  set ladder {BUFx2_ASAP7_75t_R 5 HB1xp67_ASAP7_75t_R 10 HB2xp67_ASAP7_75t_R 15 HB4xp67_ASAP7_75t_R 1000}
-  for {set pass 1} {$pass <= 4} {incr pass} {
-    # Read every path before the next query, which frees them
-    set endpoints {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $target] {
-      lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-    }
-    set padded 0
-    set skipped 0
-    set pads {}
-    foreach endpoint $endpoints {
-      lassign $endpoint name slack
-      set pin [get_pins -quiet $name]
-      if {$pin eq "" || [get_property $pin direction] ne "input"} {
-        incr skipped
-        continue
-      }
-      set shortfall [expr {$target - $slack}]
-      foreach {cell covers} $ladder {
-        if {$shortfall <= $covers} {
-          break
-        }
-      }
-      set setup_slack [get_property $pin slack_max]
-      if {$setup_slack ne "INF" && $setup_slack < $setup_reserve} {
-        incr skipped
-        continue
-      }
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      lassign [$inst getLocation] x y
-      incr pad_count
-      insert_buffer -buffer_cell $cell \
-        -load_pins [list $name] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name ${prefix}_$pad_count \
-        -net_name ${prefix}_net_$pad_count
-      lappend pads [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
-      incr padded
-    }
-    estimate_nets $pads
-    puts [format "Hold pass %d: %d endpoints below %d ps, %d padded, %d left" \
-      $pass [llength $endpoints] $target $padded $skipped]
-    if {$padded == 0} {
-      break
-    }
-  }
-}
-
-# Count the markers in a detailed router's DRC report
-proc drc_count {file} {
-  global build_dir
-  write_db $build_dir/eco.odb
-  puts "Saved $build_dir/eco.odb ahead of the DRC count"
-  if {![file exists $file]} {
-    error "No DRC report at $file"
-  }
-  set count 0
-  set report [open $file]
-  while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
-  }
-  close $report
-  return $count
 }
 
 # Step a clock driver up to the next strength in SLVT
@@ -557,3 +466,318 @@ proc legalize_and_estimate {before} {
   estimate_nets $moved
   puts "Nets of [llength $moved] moved cells estimated again"
 }
+
+# Strengthen the drivers of slow clock pins
+# Register and SRAM clock pins over leaf_limit at TT and tree cell inputs
+# over trunk_limit at SS get a stronger driver of the same kind. A driver
+# that is already the strongest is split, and its copy takes the far half
+# of the loads. The nets of every changed driver are estimated again. A
+# master swap or a new cell made outside the resizer still stops the next
+# resizer command (EST-0104), so this step comes after them.
+proc repair_clock_slew {before prefix leaf_limit trunk_limit} {
+  global clock_class split_count
+  set db [ord::get_db]
+  set split_count 0
+  set split_insts {}
+  set resized_insts {}
+  set resized_total 0
+  classify_clock_nets
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set drivers [dict create]
+    set pins [concat [slow_clock_pins TT leaf $leaf_limit] [slow_clock_pins SS trunk $trunk_limit]]
+    foreach iterm $pins {
+      set driver [net_driver [$iterm getNet]]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+    set resized 0
+    set split 0
+    set left 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      set stronger [stronger_clock_driver $master]
+      if {$stronger ne ""} {
+        $inst swapMaster [$db findMaster $stronger]
+        lappend resized_insts $inst
+        incr resized
+      } elseif {[string match BUFx24_* $master]} {
+        lappend split_insts $inst [split_clock_net $inst $prefix]
+        incr split
+      } else {
+        puts "Clock driver $name ($master) is left as it is"
+        incr left
+      }
+    }
+    incr resized_total $resized
+    puts [format "Clock slew pass %d: %d slow pins, %d drivers resized, %d nets split, %d left" \
+      $pass [llength $pins] $resized $split $left]
+    if {$resized + $split == 0} {
+      break
+    }
+    legalize_changed $before
+    estimate_nets [concat $resized_insts $split_insts]
+    classify_clock_nets
+  }
+  puts "Clock drivers resized: $resized_total, clock nets split: $split_count"
+}
+
+# Route the changed nets again, the clock in a pass of its own
+# Every net whose pins changed or moved loses its wires and is routed
+# globally in the incremental pass. That pass routes a changed leaf net on
+# the signal layers up to M7, so the changed clock nets are then routed
+# again alone: the leaves on M2 to M4 and the trunk on M5 and M6, and only
+# their guides are replaced.
+proc route_changed_nets {before congestion_file} {
+  global clock_class
+  classify_clock_nets
+  set changed [changed_nets $before]
+  set clock_changed {}
+  dict for {name net} $changed {
+    if {[dict exists $clock_class $name]} {
+      lappend clock_changed $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Nets to route again: [dict size $changed], clock nets among them: [llength $clock_changed]"
+  global_route -end_incremental -congestion_report_file $congestion_file
+  if {[llength $clock_changed] > 0} {
+    foreach net $clock_changed {
+      grt::add_net_to_route $net
+    }
+    set_routing_layers -signal M2-M4 -clock M5-M6
+    global_route -verbose
+    set_routing_layers -signal M2-M7 -clock M5-M6
+  }
+}
+
+# Clock skew and insertion trim on the routed tree
+# From run clock_trials, where it brought the core clock's latest sinks
+# from 408.7 to 396.7 ps at SS with setup unchanged.
+
+# Find the tree cells above a sink, from the root down
+proc tree_cells_above {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set cells [linsert $cells 0 $inst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+# Take the input pin of a tree cell
+proc tree_cell_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+# Find the late arrival of a clock at its sinks at one corner, in ps
+# The sign-off procedure behind the port budgets gives the mean of the
+# early and late arrivals, so the late ones are found here, as the clock
+# check measures them.
+proc late_arrivals {clock corner} {
+  sta::worst_slack_cmd max
+  set found [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner path_clock mark]
+          || $path_clock ne $clock || $path_corner ne $corner} {
+        continue
+      }
+      set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set time [expr {([$path arrival] - [[sta::find_clock $clock] time $source_edge]) * 1e12}]
+      if {![dict exists $found $pin] || $time > [dict get $found $pin]} {
+        dict set found $pin $time
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Find the worst setup slack of the paths that a sink launches and captures
+proc register_slacks {clock_pin} {
+  set launch 1e9
+  set capture 1e9
+  set iterator [[$clock_pin instance] pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {$pin eq $clock_pin} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set launch [expr {min($launch, $slack)}]
+    } elseif {[get_property $pin direction] eq "input"} {
+      set capture [expr {min($capture, $slack)}]
+    }
+  }
+  $iterator finish
+  return [list $launch $capture]
+}
+
+# Bring a clock's sink arrivals at SS inside a window
+# Sinks later than the window lose a delay buffer from the highest chain
+# whose sinks can all take it, and sinks earlier than the window get a
+# delay buffer in front of the highest tree cell whose sinks can all take
+# it. A move is made only where the paths that its sinks launch (for a
+# delay) or capture (for a removal) have the buffer's delay and the setup
+# reserve to spare, since the rotate processors' multiplier paths have
+# none. Each round times the changed tree again. Nets without extracted
+# parasitics count pin loads only until they are routed, so the window
+# keeps a few ps inside the limits. The changed nets are returned, to be
+# routed again.
+proc trim_clock_skew {clock low high {buffer_delay 17.0} {setup_reserve 10.0} {rounds 3}} {
+  set block [ord::get_db_block]
+  set touched {}
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set latency [dict create]
+    set cells_of [dict create]
+    set below [dict create]
+    set launch_slack [dict create]
+    set capture_slack [dict create]
+    dict for {pin time} [late_arrivals $clock SS] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set key [$iterm getId]
+      dict set latency $key $time
+      lassign [register_slacks $pin] launch capture
+      dict set launch_slack $key $launch
+      dict set capture_slack $key $capture
+      set cells [tree_cells_above $iterm]
+      dict set cells_of $key $cells
+      foreach inst $cells {
+        dict lappend below $inst $key
+      }
+    }
+    set first_latest [tcl::mathfunc::max {*}[dict values $latency]]
+    set first_earliest [tcl::mathfunc::min {*}[dict values $latency]]
+
+    # Plan the moves on the measured arrivals
+    set moves {}
+    set moved [dict create]
+    for {set step 0} {$step < 50} {incr step} {
+      set latest -1e9
+      set earliest 1e9
+      dict for {key value} $latency {
+        if {$value > $latest} {
+          set latest $value
+          set late_key $key
+        }
+        if {$value < $earliest} {
+          set earliest $value
+          set early_key $key
+        }
+      }
+      set move ""
+      if {$latest > $high} {
+        foreach inst [dict get $cells_of $late_key] {
+          if {![string match delaybuf_* [$inst getName]] && ![string match */delaybuf_* [$inst getName]]} {
+            continue
+          }
+          if {[dict exists $moved $inst] || [llength [[[tree_cell_input $inst] getNet] getITerms]] != 2} {
+            continue
+          }
+          set keys [dict get $below $inst]
+          if {[tcl::mathfunc::min {*}[lmap key $keys {dict get $latency $key}]] - $buffer_delay >= $low
+              && [tcl::mathfunc::min {*}[lmap key $keys {dict get $capture_slack $key}]] >= $buffer_delay + $setup_reserve} {
+            set move [list remove $inst -$buffer_delay]
+            break
+          }
+        }
+      }
+      if {$move eq "" && $earliest < $low} {
+        foreach inst [lrange [dict get $cells_of $early_key] 1 end] {
+          if {[dict exists $moved $inst]} {
+            continue
+          }
+          set keys [dict get $below $inst]
+          if {[tcl::mathfunc::max {*}[lmap key $keys {dict get $latency $key}]] + $buffer_delay <= $high
+              && [tcl::mathfunc::min {*}[lmap key $keys {dict get $launch_slack $key}]] >= $buffer_delay + $setup_reserve} {
+            set move [list add $inst $buffer_delay]
+            break
+          }
+        }
+      }
+      if {$move eq ""} {
+        break
+      }
+      lassign $move action inst shift
+      dict set moved $inst 1
+      lappend moves [list $action $inst]
+      foreach key [dict get $below $inst] {
+        dict set latency $key [expr {[dict get $latency $key] + $shift}]
+      }
+    }
+    puts [format "Clock skew round %d, %s: %.1f to %.1f ps, %d moves planned" $round $clock \
+      $first_earliest $first_latest [llength $moves]]
+    if {[llength $moves] == 0} {
+      break
+    }
+
+    # Apply the moves
+    foreach move $moves {
+      lassign $move action inst
+      set name [$inst getName]
+      set input_net [[tree_cell_input $inst] getNet]
+      if {$action eq "remove"} {
+        set output_net [[$inst findITerm Y] getNet]
+        foreach load [$output_net getITerms] {
+          if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $input_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        lappend touched [$input_net getName]
+        puts "  removed $name"
+      } else {
+        incr added
+        set input [tree_cell_input $inst]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] skewbuf_${clock}_$added]
+        set net [odb::dbNet_create $block skewbuf_${clock}_${added}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $net
+        $input disconnect
+        $input connect $net
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend touched [$input_net getName] [$net getName]
+        puts "  added a delay buffer in front of $name"
+      }
+    }
+  }
+  return [lsort -unique $touched]
+}
+

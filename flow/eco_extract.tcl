@@ -1,10 +1,10 @@
-# Extraction and report of an ECO round
+# Routed ECO: extraction and report of a round
 
 set flow_corners {SS TT FF}
 source flow/setup.tcl
 source flow/clock_nets.tcl
-source runs/eco_trial/eco_edits.tcl
-set label eco4_round$::env(ECO_ROUND)
+source flow/eco_procs.tcl
+set label eco$::env(ECO_ROUND)
 
 read_db $::env(ECO_ROUTED)
 setup_design
