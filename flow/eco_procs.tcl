@@ -781,3 +781,54 @@ proc trim_clock_skew {clock low high {buffer_delay 17.0} {setup_reserve 10.0} {r
   return [lsort -unique $touched]
 }
 
+
+# Delay the early gated groups of a clock as a whole
+# The earliest sinks of the core clock are whole gated groups: in run
+# clock_trials the rotate processors' gated registers (325 to 374 ps at
+# SS) and two of the basis unit's half-word groups (332 to 343 ps). A
+# buffer in front of a top clock gate, one with no gate above it, delays
+# every register below it by the same amount, so the paths inside the
+# group keep their relative clock; a buffer lower in the tree cost the
+# rotate multiplier paths 12 ps there, since it moved their launching
+# registers against their capturing ones. A top gate gets the buffer when
+# its earliest sink is before low and its latest stays by high with the
+# buffer's delay. Returns the inserted buffers.
+proc delay_early_gates {clock low high buffer_cell buffer_delay} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set window [dict create]
+  dict for {pin time} [late_arrivals $clock SS] {
+    set gate ""
+    foreach cell [tree_cells_above [sta::sta_to_db_pin $pin]] {
+      if {[string match ICG* [[$cell getMaster] getName]]} {
+        set gate $cell
+        break
+      }
+    }
+    if {$gate eq ""} {
+      continue
+    }
+    set name [$gate getName]
+    if {[dict exists $window $name]} {
+      lassign [dict get $window $name] gate earliest latest
+      dict set window $name [list $gate [expr {min($earliest, $time)}] [expr {max($latest, $time)}]]
+    } else {
+      dict set window $name [list $gate $time $time]
+    }
+  }
+  set inserted {}
+  dict for {name record} $window {
+    lassign $record gate earliest latest
+    if {$earliest >= $low || $latest + $buffer_delay > $high} {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    set index [llength $inserted]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list $name/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco1_gate_delay_$index -net_name eco1_gate_delay_${index}_net
+    lappend inserted [[net_driver [[$gate findITerm CLK] getNet]] getInst]
+    puts [format "  %s: sinks %.1f to %.1f ps, delayed" $name $earliest $latest]
+  }
+  return $inserted
+}

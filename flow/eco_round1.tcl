@@ -65,6 +65,21 @@ step "Repairing data net slew and capacitance"
 repair_design -slew_margin 10 -cap_margin 10
 legalize_and_estimate $before
 
+# Delay the core clock's early gated groups as a whole
+# The skew limit is 55.5 ps, so with the latest sinks trimmed to 394 ps
+# below, the earliest must come after about 340 ps. Run clock_trials
+# measured this step with the chain trim on the database of run
+# release_1_0: the two rotate processors' top gates and two basis
+# half-word gates got a buffer each, and the window went from 325.1 to
+# 408.7 ps to 346.9 to 396.7 ps (skew 49.8 ps) with setup at SS unchanged
+# on those parasitics; hold at SS fell from 17.6 to 3.5 ps, which round 2
+# pads. It runs through the resizer, ahead of the cell removals below.
+step "Delaying the core clock's early gated groups"
+set delayed [delay_early_gates core_clk 340 394 BUFx12f_ASAP7_75t_SL 17.0]
+legalize_and_estimate $before
+puts "Clock gates delayed: [llength $delayed]"
+report_corners eco1_gates
+
 # Trim the core clock's delay chains toward 347 to 394 ps at SS
 # The specification allows 400 ps of insertion delay. Sinks later than
 # 394 ps lose a delay buffer, and sinks earlier than 347 ps gain one, each

@@ -68,6 +68,56 @@ itself, as one group, so that their own paths keep their relative clock.
 The trim is not in the flow yet, because its routed result has not been
 through sign-off.
 
+Gated groups delayed as a whole
+-------------------------------
+
+``group_trial.tcl`` was run on the routed database of run release_1_0
+(before its Vt-swap ECO; commit e2952b9 for the flow files), with its
+extracted SPEF at SS and FF. It lists the core clock's sinks by the clock
+gate nearest above them, puts a ``BUFx12f`` SLVT in front of the clock pin
+of each gate in ``GATES``, and then runs the chain trim with only its
+removals (window 0 to 394 ps). Changed nets carry placement estimates.
+
+The earliest groups were the rotate processors' top gates (processor 0:
+718 sinks from 325.1 to 365.9 ps; processor 1: 333.4 to 373.6 ps) and two
+basis half-word gates (331.9 to 335.1 ps and 337.1 to 342.8 ps). The swap,
+result and operand gates of each rotate processor sit below its top gate
+``u_gate``, with the partial-product registers on the top gate itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates delayed
+     - Sinks at SS (ps)
+     - Skew (ps)
+     - Setup at SS, WNS and TNS (ps)
+     - Hold at SS and FF (ps)
+   * - None (routed database)
+     - 325.1 to 408.7
+     - 83.6
+     - -20.4, -390.3
+     - 17.6, -6.4
+   * - The ten gates below 347 ps, nested ones included
+     - 346.9 to 396.7 after the trim
+     - 49.8
+     - -28.4, -965.1
+     - -6.3, -10.9
+   * - The four top gates only
+     - 346.9 to 396.7 after the trim
+     - 49.8
+     - -20.4, -389.8
+     - 3.5, -6.4
+
+With the nested gates delayed too, their registers moved twice: the
+operand register ``param_s_i[3]`` of rotate processor 1 went from 351.8
+to 394.5 ps and its partial-product capture from 342.9 to 365.8 ps, and
+that path fell to -38.4 ps. With only the top gates, each processor's
+registers move together (the same path: 374.8 and 365.8 ps, -18.6 ps as
+before), and the skew meets the 55.5 ps limit with setup unchanged. Hold
+at SS loses 14 ps on the paths into the delayed groups, which the ECO's
+hold padding takes. The flow's ECO round 1 makes this move
+(``delay_early_gates`` in ``flow/eco_procs.tcl``) ahead of the chain trim.
+
 Clock nets routed alone
 -----------------------
 
