@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
+# The OpenROAD scripts read the platform from the environment
+export FLOW_HOME
 BUILD := build
 STAMPS := $(BUILD)/stamps
 FLOW := $(BUILD)/flow
