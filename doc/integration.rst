@@ -400,26 +400,26 @@ top as asynchronous, against the bound in Port budgets.
 Open items
 ----------
 
-Release 1.0 is not signed off. Its views come from the database that its
-release run, release_1_0, signed. The figures below are that run's, and
+The block is not signed off. The views and the figures in
+``doc/generated/`` come from the database of run signoff_third (commit
+851254b), the last whole run of ``make signoff``; release 1.0 (run
+release_1_0) is the last release, and its figures are given in brackets.
 ``signoff/pending`` lists each open item with its figure. What they mean
 for you at the chip top:
 
-- Setup misses by 1.2 ps at one internal endpoint at SS. No port path is
-  affected.
-- 272 pins miss the 80 ps transition limit at SS, among them output ports
-  such as ``scan_out[7]`` (309 ps) and ``pim_coef_data[27]`` (222 ps),
-  whose drivers sit far from the pin. Place the receiving logic so that
-  it takes a slow edge at these ports.
-- Hold inside the block is met at every corner, but by 0.4 ps at FF,
-  short of the 6 ps that flat chip timing takes. Flat timing of the top
-  can show hold misses inside the block that the block alone does not.
-- The core clock's insertion delay at SS is 408.7 ps, above the 400 ps
-  target, and its skew 83.6 ps. Balance the chip tree against the
-  insertion delays in the table of section Clocks.
+- Setup misses by up to 13.7 ps at three internal endpoints at SS, inside
+  rotate processor 1 (1.2 ps at one endpoint). No port path is affected.
+- 22 pins miss the 80 ps transition limit at SS (272), none of them a
+  port: inputs in the back-substitution unit and clock leaf buffers. The
+  output ports' buffers now sit at their pins.
+- Hold inside the block is met at every corner with at least 9.0 ps at
+  FF (0.4 ps), which keeps the 6 ps that flat chip timing takes.
+- The core clock's insertion delay at SS is 410.0 ps, above the 400 ps
+  target, and its skew 58.9 ps (408.7 and 83.6 ps). Balance the chip tree
+  against the insertion delays in the table of section Clocks.
 - ``make clock-report`` finds 74.3 um of trunk wire below M5 beyond the
-  via landings, so the report fails. The trunk lies on M5 and M6 apart
-  from pieces of a few um at its pins.
+  via landings and 197.6 um of leaf wire above M4, so the report fails.
+  The trunk lies on M5 and M6 apart from pieces of a few um at its pins.
 - The block's own IR drop figure is given as the 3% limit that sign-off
   passed, not as a measured value.
 - Figures of paths that start or end at an SRAM rest on the SRAM's

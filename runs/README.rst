@@ -3,7 +3,7 @@ Runs
 
 This folder keeps the table of flow runs and a short record of each run
 that decided something. ``signoff.csv`` is written by ``signoff run
---record``, last by run release_1_0. A run is named after its record. Slack is setup
+--record``, last by run signoff_third. A run is named after its record. Slack is setup
 slack of the core clock at the slow corner in func mode, with the
 long-life grade's derates and the clock uncertainties, on wires estimated
 from placement up to the clock tree, and from global routing or extracted
@@ -247,6 +247,15 @@ standard cell area without tap cells.
      - 0
      - 0 (router)
      -
+   * - `signoff_third <signoff_third.rst>`_
+     - 851254b
+     - whole run with the routed ECO in two rounds as the eco stage; SIGNOFF FAIL (clocks on a stale pending row), slack and electrical open
+     - -0.014
+     - -0.020
+     - +0.009
+     - 0
+     - 0 (router); drc passes
+     - 19,829
    * - `check_floorplan_fault <check_floorplan_fault.rst>`_
      - a471552
      - check

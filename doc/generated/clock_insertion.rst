@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from check_clock.tcl on the SS, TT and FF SPEF of commit 3a83817, run release_1_0.
+   from check_clock.tcl on the SS, TT and FF SPEF of commit 851254b, run signoff_third.
    Edits here are lost at the next run.
 
-Run release_1_0, commit 3a83817.
+Run signoff_third, commit 851254b.
 
 .. list-table::
    :header-rows: 1
@@ -14,16 +14,16 @@ Run release_1_0, commit 3a83817.
      - FF (ps)
    * - ``core_clk``
      - 13,297
-     - 367.2 (325.1 to 408.7)
-     - 289.1 (255.3 to 324.5)
-     - 248.2 (217.9 to 280.9)
+     - 379.1 (351.1 to 410.0)
+     - 301.2 (274.9 to 332.1)
+     - 260.5 (235.2 to 291.5)
    * - ``smp_clk``
      - 2,573
-     - 253.1 (205.3 to 268.4)
-     - 199.4 (161.2 to 212.0)
-     - 171.1 (138.1 to 183.1)
+     - 251.7 (207.7 to 269.6)
+     - 198.7 (165.8 to 212.0)
+     - 170.9 (143.5 to 181.6)
    * - ``fab_clk``
      - 250
-     - 133.2 (126.8 to 143.7)
-     - 102.1 (95.9 to 111.6)
-     - 85.7 (79.6 to 94.7)
+     - 133.0 (126.6 to 143.3)
+     - 101.9 (95.8 to 111.3)
+     - 85.6 (79.6 to 94.3)

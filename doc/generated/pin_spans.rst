@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from the abstract fluke_qrd.lef of commit 3a83817, run release_1_0.
+   from the abstract fluke_qrd.lef of commit 851254b, run signoff_third.
    Edits here are lost at the next run.
 
-Run release_1_0, commit 3a83817.
+Run signoff_third, commit 851254b.
 
 .. list-table::
    :header-rows: 1

@@ -9,11 +9,43 @@ coefficients to the canceller over valid/ready links. An AHB-Lite slave
 controls it. It is one flat block, `fluke_qrd`, on ASAP7 at 900 MHz in the
 long-life grade, with eight `fakeram7_128x64` SRAMs.
 
-![Routed layout, M4 to M7, run release_1_0](doc/images/routed.png)
+![Routed layout, M4 to M7, run signoff_third](doc/images/routed.png)
+
+## State of main: run signoff_third
+
+Main's figures come from run signoff_third (record in
+`runs/signoff_third.rst`), made in a clean clone with an empty `build/`:
+the stages up to detailed routing at commit 1b27c8a, and the rest by
+`make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record RUN=signoff_third`
+at commit 851254b, whose changes touch only the ECO stage. Its `eco`
+stage is now the routed ECO in two rounds: round 1 delays the core
+clock's early gated groups at their top clock gates, trims the latest
+delay chains, repairs data slew and steps up slow clock drivers; round 2
+pads hold, sizes for setup and repairs slew on round 1's extracted
+parasitics; each round routes and extracts its changes, and Vt swaps
+follow. Both rounds routed clean without a retry.
+
+The verdict is SIGNOFF FAIL: 25 classes passed, clocks failed only on
+its pending row (no clock pin is over 50 ps any more, and the row is
+taken out), and slack and electrical are open. Not signed off. These
+rows stay open in `signoff/pending`, each with its cause, attempts and
+next step:
+
+| Open item | Run signoff_third | Run release_1_0 | Limit |
+|---|---|---|---|
+| Setup, func at SS | -13.7 ps at 3 of 32,797 endpoints (TNS -20.2 ps), rotate processor 1 | -1.2 ps at 1 endpoint | no failing endpoint |
+| Data slew | 22 pins over at SS, 21 at TT, 22 at FF | 272, 55, 52 | 80 ps |
+| Core clock insertion delay at SS | 410.0 ps | 408.7 ps | at most 400 ps |
+| Core clock skew at SS | 58.9 ps | 83.6 ps | at most 55.5 ps |
+| Clock layers | trunk 74.3 um below M5 beyond the landings and 12.4 um above M6, leaf 197.6 um above M4 | 74.3, 11.1, 87.8 um | 0 um each |
+
+Closed since release 1.0 by this run: clock slew (0 of 16,112 clock pins
+over 50 ps at TT, worst 48.6 ps) and the hold margin (19.4, 14.2 and
+9.0 ps at SS, TT and FF in both modes, against at least 6 ps).
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. Its figures come from run
+Release 1.0 is **not signed off**, and main has moved past it (above). Its figures come from run
 release_1_0, made from a clean clone of commit 3a83817 with an empty
 `build/` by `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record
 RUN=release_1_0`. The run built the frozen RTL (commit c3f4727) from
@@ -22,14 +54,11 @@ and ran the project's own checks (record in `runs/release_1_0.rst`). It
 rebuilt the database of run signoff_second exactly, and every figure
 equals that run's. The release commit is d4d1b39. It adds the run's
 record and figures to the files of 3a83817, and has the views name their
-commit without the files that `make signoff` writes itself. Main has
-moved on since (a placement change, the finishing stage's make target and
-a routed ECO trial, below). The verdict is SIGNOFF OPEN with three classes open
-(slack, clocks, electrical). Every other class passes or has nothing to
-judge. These rows stay open, each with its best figure, its cause and the
-attempts made, in `signoff/pending`:
+commit without the files that `make signoff` writes itself. Its verdict
+was SIGNOFF OPEN with three classes open (slack, clocks, electrical),
+with these rows in `signoff/pending` at the release commit:
 
-| Open item | Best figure (run release_1_0) | Limit |
+| Open item | Run release_1_0 | Limit |
 |---|---|---|
 | Setup, func at SS | -1.2 ps at 1 of 32,797 endpoints | no failing endpoint |
 | Data slew | 272 pins over at SS, 55 at TT, 52 at FF | 80 ps |
@@ -39,32 +68,19 @@ attempts made, in `signoff/pending`:
 | Core clock skew at SS | 83.6 ps | at most 55.5 ps |
 | Clock layers | trunk 74.3 um below M5 beyond the landings and 11.1 um above M6, leaf 87.8 um above M4 | 0 um each |
 
-The skew and the clock layers have had three attempts each, and their
-causes are read in `runs/clock_trials.rst`: the skew needs the rotate
-processors' gated branches rebuilt later in the tree, and the trunk's
-pieces below M5 come from the detailed router's pin access. The third
-attempt on the insertion delay, a trim of the routed tree, reached
-396.7 ps but has not been routed or signed off. The third attempt on
-setup, data slew, clock slew and hold, a routed ECO (run
-eco_routed_trial), stopped in detailed routing before sign-off, so those
-rows keep the figures of the second.
-
-After the release, a routed ECO in two rounds on the release database
-(run eco_two_rounds, a trial that `make` does not rebuild) converged with
-no routing violation. On sign-off's reading of slack, clocks and
-electrical it met the hold margin at every corner (10.0 ps at FF), took
-the pins over 80 ps from 272 to 9 at SS and the clock pins over 50 ps from
-22 to 6 at TT, and left setup 0.11 ps short at one endpoint. It worsened
-the clock layers and the core clock's insertion delay. It is the base of
-the flow's next ECO stage.
+Since the release, placement puts each output port's buffer at its pin
+(run place_port_buffers), the routed ECO in two rounds was tried on the
+release database (run eco_two_rounds) and then made the flow's `eco`
+stage, with the early gated groups delayed as a whole (runs
+clock_trials and signoff_third).
 
 | Work item | State |
 |---|---|
 | Specification, interface, review table, reference model, RTL, testbench, constraints, flow to global placement | Landed. |
-| Clock tree, hold padding, routing, ECO, finishing, GDS and hand-off view stages, own sign-off scripts, `make signoff` | Landed, and run to the GDS on the frozen RTL (run signoff_second). |
+| Clock tree, hold padding, routing, ECO, finishing, GDS and hand-off view stages, own sign-off scripts, `make signoff` | Landed, and run to the GDS on the frozen RTL (run signoff_third). The `eco` stage is the routed ECO in two rounds. |
 | Second plan review, cases 1 to 6 | Landed in the RTL, the specification, the reference model and the bench. |
-| Closure: every sign-off class to SIGNOFF PASS with the clock on its planned layers | Open. The rows above remain. Since release 1.0, placement puts each output port's buffer at its pin, which took the output ports off the slew list at global route (run place_port_buffers). That change has not been routed or signed off, so main's flow is no longer the one that gave the figures above. |
-| Hand-off views, integration notes, release 1.0 | Release 1.0 is out from the best routed database, not signed off (run release_1_0). `make signoff` builds the views beside the sign-off run, and `doc/integration.rst` takes its pin spans, insertion delays and model comparison from those of run release_1_0 (`doc/generated/`). |
+| Closure: every sign-off class to SIGNOFF PASS with the clock on its planned layers | Open. Run signoff_third closed clock slew and the hold margin; setup at SS, data slew, the core clock's insertion delay and skew, and the clock layers stay open (table at the top). |
+| Hand-off views, integration notes, release 1.0 | Release 1.0 is out from the best routed database, not signed off (run release_1_0). `make signoff` builds the views beside the sign-off run, and `doc/integration.rst` takes its pin spans, insertion delays and model comparison from the views of the last `make signoff`, now run signoff_third (`doc/generated/`). |
 
 **RTL freeze** stands at commit c3f4727. The outline is fixed in the
 floorplan: die 162.054 x 226.876 um (36,766 um2), core 159.894 x 224.640
@@ -79,31 +95,32 @@ specification (section Size) gives the count by unit and the reasons.
 ## Targets and measured results
 
 Layout, timing, sign-off, bench, mutant and coverage figures come from
-run release_1_0 (commit 3a83817, RTL c3f4727), and equal those of run
-signoff_second (commit 912f188).
+run signoff_third (commit 851254b, RTL c3f4727). The bench, mutant and
+coverage figures equal those of run release_1_0 (commit 3a83817), which
+has the same RTL; the figures in brackets are that run's.
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
 | Solve time, trigger to last coefficient (`bench_solve_cycles`) | at most 37,000 core cycles | 35,428 | yes |
-| Cells (`NUM_ROT` = 2) | about 52,000 (ceiling 104,000, size check 1.5 times) | 112,948 at synthesis, 142,183 routed | estimate corrected (see above) |
+| Cells (`NUM_ROT` = 2) | about 52,000 (ceiling 104,000, size check 1.5 times) | 112,948 at synthesis; 146,781 standard cells with taps after the ECO | estimate corrected (see above) |
 | Boundary-cell latency, input to parameters at the processors | at most 17 cycles | 16 | yes |
 | Internal-cell latency, R read to rotated output | at most 8 cycles | 7 | yes |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 14 | yes |
 | Coverage, lines / branches | 90% / 90% | 99.2% / 98.9% | yes |
 | Outline | 1.4 aspect at 53% utilization | die 162.054 x 226.876 um, 53.0% at the floorplan | yes |
 | Core clock setup at placement | WNS no worse than -55 ps | +9 ps, no failing endpoint | yes |
-| Setup after routing and the ECO, sign-off | no failing path | func SS: -1.2 ps at 1 of 32,797 endpoints; met in shift and at TT and FF (-18.9 ps at 6 endpoints in run signoff_first) | no |
-| Hold after routing, sign-off | at least 6 ps in every mode and corner | 22.3 ps at SS, 11.5 ps at TT, 0.4 ps at FF | no (met without the margin) |
-| Slew and clock slew, sign-off | 80 ps data, 50 ps clock | 272 pins over at SS, 55 at TT, 52 at FF (581, 241 and 154 in run signoff_first); clock 53.7 ps at TT at 22 pins (75.1 ps at 125 pins) | no |
-| SLVT share | at most 28% of cells | 16.1% | yes |
-| Utilization after routing | at most 70% | 63.0% | yes |
-| Core clock insertion delay at SS, extracted | at most 400 ps | 408.7 ps (646.9 in run signoff_first) | no |
-| Core clock skew over the sinks at SS, extracted | at most 55.5 ps (5% of the period) | 83.6 ps (119.0 in run signoff_first) | no |
-| Sample and fabric clock insertion delay and skew | at most 400 ps; 5% of their periods | 268.4 and 63.1 ps; 143.7 and 16.9 ps | yes |
-| Clock layers: trunk on M5 and M6, leaves on M2 to M4 | no trunk below M5 beyond the 1 um via landings | trunk 74.3 um below M5 and 11.1 um above M6, leaf 87.8 um above M4 (163, 13 and 1,512 um in run signoff_first) | no |
+| Setup after routing and the ECO, sign-off | no failing path | func SS: -13.7 ps at 3 of 32,797 endpoints, TNS -20.2 ps; met in shift and at TT and FF (-1.2 ps at 1 endpoint) | no |
+| Hold after routing, sign-off | at least 6 ps in every mode and corner | 19.4 ps at SS, 14.2 ps at TT, 9.0 ps at FF, in both modes (0.4 ps at FF) | yes |
+| Slew and clock slew, sign-off | 80 ps data, 50 ps clock | data: 22 pins over at SS, 21 at TT, 22 at FF (272, 55, 52); clock: no pin over, worst 48.6 ps at TT (22 pins over, worst 53.7 ps) | no (data) |
+| SLVT share | at most 28% of cells | 15.9% | yes |
+| Utilization after routing | at most 70% | 63.3% | yes |
+| Core clock insertion delay at SS, extracted | at most 400 ps | 410.0 ps (408.7) | no |
+| Core clock skew over the sinks at SS, extracted | at most 55.5 ps (5% of the period) | 58.9 ps (83.6) | no |
+| Sample and fabric clock insertion delay and skew | at most 400 ps; 5% of their periods | 269.6 and 61.9 ps; 143.3 and 16.7 ps | yes |
+| Clock layers: trunk on M5 and M6, leaves on M2 to M4 | no trunk below M5 beyond the 1 um via landings | trunk 74.3 um below M5 and 12.4 um above M6, leaf 197.6 um above M4 (74.3, 11.1 and 87.8 um) | no |
 | Scan shift through all 16 chains, final netlist | every bit | 46,398 bits | yes |
 | Four-state reset simulation; reset edge watch | no unknown control output; resets change only at an edge | pass; pass | yes |
-| Routing, DRC, LVS | clean | detailed routing ended with no violation, and the routing check passes; drc passes (36,271 markers in 16 rules that stock blocks break too, not judged); lvs passes | yes |
+| Routing, DRC, LVS | clean | detailed routing ended with no violation, and the routing check passes; drc passes (36,453 markers in 16 rules that stock blocks break too, not judged); lvs passes | yes |
 | Static IR drop, power | within the limits | pass | yes |
 
 ## Using the repository
@@ -128,29 +145,31 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sign-off command
 | `scripts/reset_x.sh` | Four-state reset simulation in Icarus |
 | `make check-reset-edge` | The reset edge watch (`scripts/reset_edge.sh`): the bench's `reset_sync_edge` test under `tb/reset_edge_tb.sv`, which fails if a synchronized reset changes away from an edge of its clock. CI runs it. |
 
-To rebuild release 1.0 and its views from a clean checkout, run
-`make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record RUN=release_1_0`: from
-an empty `build/` it runs the whole flow first (1 hour 49 minutes in run
-release_1_0), then the sign-off run with the views beside it (62
-minutes), then the own checks (13 minutes). It leaves the views in
+To rebuild main's figures and views from a clean checkout, run
+`make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record RUN=NAME`: from an
+empty `build/` it runs the whole flow first (3 hours 10 minutes in run
+signoff_third, with trials and a CI run beside it, of which the ECO's
+two rounds took 72 minutes), then the sign-off run with the views beside
+it (45 minutes), then the own checks (6 minutes). Release 1.0 is rebuilt
+the same way from its commit, d4d1b39. It leaves the views in
 `build/views/`, the figures of the integration notes in `doc/generated/`
 and the run's figures in `runs/signoff.csv`. `make views views-compare
 clock-report RUN=NAME` rebuilds the views alone from the final database,
 and `make -j3 doc-figures` their figures.
 
 `build/` is not committed. Every result is rebuilt from the committed files.
-On this machine `make ci` took 22 minutes on a clean clone of commit
-3a83817 and 26 minutes on one of commit ba25370, run as `.ci/run` with an
-empty HOME while flow or sign-off runs shared the machine: `make -j 4` runs the sign-off subset
+On this machine `make ci` took 26 minutes on clean clones of commits
+ba25370 and 3a2a7e2, run as `.ci/run` with only PATH in the environment
+and an empty HOME while flow runs shared the machine: `make -j 4` runs the sign-off subset
 (11 minutes, mutants the longest part) beside synthesis and placement,
 and the early sign-off runs its six timing sessions at once. Early
 sign-off on the placed database passes placement (taps), sdc, constrained
-and exceptions in both modes at SS, TT and FF. In run release_1_0 the
-flow took 1 hour 49 minutes from the start of synthesis to the GDS:
-synthesis 6 minutes, placement 12.5, the clock tree 6.5, repair after the
-tree 15.5, global routing 13.5, detailed routing 42.5 (12 threads, 21.6
-GB at its peak), and the ECO, finishing and the GDS 12. The same flow
-took 3.5 hours in run signoff_second, with more runs beside it.
+and exceptions in both modes at SS, TT and FF. In run signoff_third the
+flow's stages took: synthesis 7.5 minutes, placement 16, the clock tree
+8, repair after the tree 21.5, global routing 15, detailed routing 42 (12
+threads, 21.3 GB at its peak), ECO round 1 40 (its routing 20 minutes at
+12 threads, 20.3 GB), round 2 32, and the Vt swaps, finishing and the
+GDS 7 (`runs/signoff_third.rst`).
 
 ## Documents
 
