@@ -118,6 +118,44 @@ at SS loses 14 ps on the paths into the delayed groups, which the ECO's
 hold padding takes. The flow's ECO round 1 makes this move
 (``delay_early_gates`` in ``flow/eco_procs.tcl``) ahead of the chain trim.
 
+Operand branch of rotate processor 1
+------------------------------------
+
+In run signoff_third the three setup misses at SS (-13.7 ps, TNS
+-20.2 ps) are rotate processor 1's paths from ``param_s_q[5]`` to
+``part_high[3][29]``, ``[27]`` and ``[25]``. The launching register sits
+on the operand gate's branch, behind two delay buffers that the tree
+builder put below the processor's top gate (``delaybuf_48_core_clk`` and
+``delaybuf_49_core_clk``), and is clocked at 380.0 ps; the capturing
+partial-product register is on the top gate's own register branch.
+``operand_trial.tcl`` reads that run's final database before finishing
+(``build/flow/eco.odb``) with round 2's SPEF at SS and FF, removes the
+cells named in ``REMOVE``, and times the result (changed nets on
+placement estimates). With ``REMOVE`` set to the two delay buffers
+(commit d83e8df):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup at SS, WNS and TNS (ps)
+     - Hold at SS and FF (ps)
+     - Core clock sinks at SS (ps)
+   * - eco.odb of run signoff_third
+     - -13.7, -20.2
+     - 19.4, 9.0
+     - 351.1 to 410.0
+   * - Both delay buffers removed
+     - +0.7, 0
+     - 19.4, 9.0
+     - 351.1 to 410.0
+
+The worst setup endpoints are then in the back-substitution unit
+(``acc_q[1][28]``, +0.7 ps) and the basis unit's multiplier (+2.5 ps),
+and hold and the sink window do not move. This is the useful-skew move
+that the slack row of ``signoff/pending`` names as its next step; it has
+not been routed, and the flow does not make it yet.
+
 Clock nets routed alone
 -----------------------
 
