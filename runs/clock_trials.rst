@@ -152,9 +152,42 @@ placement estimates). With ``REMOVE`` set to the two delay buffers
 
 The worst setup endpoints are then in the back-substitution unit
 (``acc_q[1][28]``, +0.7 ps) and the basis unit's multiplier (+2.5 ps),
-and hold and the sink window do not move. This is the useful-skew move
-that the slack row of ``signoff/pending`` names as its next step; it has
-not been routed, and the flow does not make it yet.
+and hold and the sink window do not move.
+
+``operand_route.tcl`` then made the move on a copy of that database and
+routed it: one clock net changed, and the ECO's routing step
+(``flow/eco_route.tcl``, 12 threads) ended with 0 violations. The result
+was finished and streamed with the flow's finishing stage, and judged by
+``signoff run signoff/fluke_qrd.toml --only slack,clocks,electrical,routing``
+with an output folder of its own (a partial run, so not a verdict):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run signoff_third
+     - Operand branch routed
+   * - Setup, func at SS, TT, FF (ps)
+     - -13.7 (3 endpoints), +282.0, +418.4
+     - +2.4, +297.4, +418.4
+   * - Hold, func at SS, TT, FF (ps)
+     - 19.4, 14.2, 9.0
+     - 19.4, 14.2, 9.0
+   * - Clock pins over 50 ps at TT; pins over 80 ps at SS
+     - 0; 22
+     - 0; 22
+   * - Routing class
+     - pass
+     - pass (6 of 6)
+
+The slack class failed only on its pending row ("nothing fails under the
+pending row fluke_qrd:slack:setup/func/SS: remove the row"), and the
+run's line read ``SIGNOFF FAIL fluke_qrd (not signed off): 2 passed;
+failed: slack; open: electrical`` with every other class not run; the worst
+setup path at SS is now ``x_out[32]`` of rotate processor 1 to
+``acc_q[1][28]`` of the back-substitution unit. The flow does not make
+this move yet: it is the useful-skew step that the slack row of
+``signoff/pending`` names for the ECO.
 
 Clock nets routed alone
 -----------------------

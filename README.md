@@ -43,6 +43,12 @@ Closed since release 1.0 by this run: clock slew (0 of 16,112 clock pins
 over 50 ps at TT, worst 48.6 ps) and the hold margin (19.4, 14.2 and
 9.0 ps at SS, TT and FF in both modes, against at least 6 ps).
 
+A routed trial on this run's ECO database took two delay buffers off
+rotate processor 1's operand branch, and a partial sign-off (slack,
+clocks, electrical, routing) then read setup met at every corner: +2.4 ps
+at SS, hold unchanged (`runs/clock_trials.rst`). The flow does not make
+that move yet.
+
 ## Release 1.0
 
 Release 1.0 is **not signed off**, and main has moved past it (above). Its figures come from run
