@@ -4,6 +4,17 @@
 set data_slew_limit 80
 set clock_slew_limit 50
 
+# Estimate clock wires with M5's resistance and capacitance
+# The ECO routes its changed clock nets on M5 and M6, as the tree step
+# plans them. The platform's clock wire values (51.4 mohm/um against M5's
+# 19.3) had the core clock's root input at 202.7 ps at SS on the routed
+# database of run signoff_third where the extraction read 83.0 ps, and
+# with M5's values 101.9 ps; the first round's clock step then stepped up
+# and split drivers against that pessimism.
+proc estimate_clock_wires {} {
+  set_wire_rc -clock -layer M5
+}
+
 # Annotate every loaded corner with one SPEF
 proc read_routed_parasitics {file} {
   global flow_corners
@@ -233,7 +244,7 @@ proc net_driver {net} {
 
 # Split a clock net between its driver and a copy of it
 # The copy is driven from the same input net, sits beside the driver, and
-# takes the far half of the loads, so the tree keeps its depth. Run
+# takes one half of the loads, so the tree keeps its depth. Run
 # eco_two_rounds placed the copy at the middle of its loads, which put one
 # 177 um from its driver with 153 ps at its input at SS. Beside the
 # driver, the input wire stays short and the copy, as strong as the
@@ -252,7 +263,18 @@ proc split_clock_net {driver prefix} {
       lappend loads [list [expr {hypot($x - $driver_x, $y - $driver_y)}] $iterm $x $y]
     }
   }
-  set loads [lsort -real -index 0 $loads]
+  # Halve the loads along the axis on which they spread most, so that
+  # each half lies on one side. In run signoff_third the far half by
+  # distance put loads on opposite sides of the driver on one net (a pin
+  # box of 187 um), and their inputs read up to 99.5 ps at SS.
+  if {[llength $loads] < 2} {
+    return $driver
+  }
+  set xs [lmap load $loads {lindex $load 2}]
+  set ys [lmap load $loads {lindex $load 3}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 3}]
+  set loads [lsort -real -index $axis $loads]
   set far [lrange $loads [expr {[llength $loads] / 2}] end]
   if {[llength $far] == 0} {
     return $driver
@@ -470,10 +492,16 @@ proc legalize_and_estimate {before} {
 # Strengthen the drivers of slow clock pins
 # Register and SRAM clock pins over leaf_limit at TT and tree cell inputs
 # over trunk_limit at SS get a stronger driver of the same kind. A driver
-# that is already the strongest is split, and its copy takes the far half
-# of the loads. The nets of every changed driver are estimated again. A
+# that is already the strongest is split, and its copy takes one half of
+# the loads. The nets of every changed driver are estimated again. A
 # master swap or a new cell made outside the resizer still stops the next
-# resizer command (EST-0104), so this step comes after them.
+# resizer command (EST-0104), so this step comes after them. The cells on
+# the path from the clock pin to the root are not split: in run
+# signoff_third the split of the core clock's second pin buffer put a
+# second BUFx24 on the first one's net and left the copy to drive the
+# 133 um wire to the root alone, and the root's output came 13.9 ps later
+# (109.3 to 123.1 ps at SS). The step ends after six passes (three in that
+# run, which left 46 pins over its targets).
 proc repair_clock_slew {before prefix leaf_limit trunk_limit} {
   global clock_class split_count
   set db [ord::get_db]
@@ -482,7 +510,7 @@ proc repair_clock_slew {before prefix leaf_limit trunk_limit} {
   set resized_insts {}
   set resized_total 0
   classify_clock_nets
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass 1} {$pass <= 6} {incr pass} {
     set drivers [dict create]
     set pins [concat [slow_clock_pins TT leaf $leaf_limit] [slow_clock_pins SS trunk $trunk_limit]]
     foreach iterm $pins {
@@ -501,6 +529,9 @@ proc repair_clock_slew {before prefix leaf_limit trunk_limit} {
         $inst swapMaster [$db findMaster $stronger]
         lappend resized_insts $inst
         incr resized
+      } elseif {[string match clkpin_* $name] || [string match clkbuf_0_* $name]} {
+        puts "Clock driver $name ($master) is on the root's path and is not split"
+        incr left
       } elseif {[string match BUFx24_* $master]} {
         lappend split_insts $inst [split_clock_net $inst $prefix]
         incr split
@@ -831,4 +862,252 @@ proc delay_early_gates {clock low high buffer_cell buffer_delay} {
     puts [format "  %s: sinks %.1f to %.1f ps, delayed" $name $earliest $latest]
   }
   return $inserted
+}
+
+# Useful skew: advance the launching registers of failing setup paths
+# In run signoff_third the worst setup paths at SS started at rotate
+# processor 1's operand registers, which the tree builder had put behind
+# two delay buffers below the processor's top gate, and ended at its
+# partial-product registers on the gate's own branch. With both buffers
+# removed and the net routed, setup at SS read +2.4 ps where it had read
+# -13.7 ps, and hold did not move, since the operand registers' own short
+# paths stay inside the branch (run clock_trials, section Operand branch
+# of rotate processor 1). This step makes that move wherever it holds: for
+# each endpoint below the target at SS, the delay buffers of the chain
+# above its launching register are tried from the register upward, where
+# the buffer's input net has at most four loads, so that the moved loads
+# slow no wide net. A buffer is removed, its loads moved to its input net,
+# and the design is timed again; the removal stands only where every sink
+# below it keeps its late arrival at SS at or above low (the skew window),
+# the paths that those sinks capture keep setup_reserve of setup slack at
+# SS, and the paths that they launch keep hold_reserve of hold slack at
+# every corner. Otherwise the buffer gets its loads back, and its routed
+# nets stand. A trial on the timing before the move would have to take the
+# buffer's SS delay off the hold slack of every corner, and kept both
+# buffers of that branch. Each pass moves a sink once. The removal is made
+# in the database, so no resizer command may follow before the parasitics
+# are estimated again (EST-0104). The changed nets are returned.
+proc detach_clock_buffer {inst} {
+  set input_net [[tree_cell_input $inst] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach load [$output_net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+      $load disconnect
+      $load connect $input_net
+    }
+  }
+  est::estimate_parasitic_net [get_nets [$input_net getName]]
+  sta::delays_invalid
+  return [list $inst $output_net $loads $input_net]
+}
+
+# Take a detached buffer out, or give it its loads back
+proc remove_detached_buffer {record} {
+  lassign $record inst output_net loads input_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  est::estimate_parasitic_net [get_nets [$input_net getName]]
+  sta::delays_invalid
+}
+
+proc restore_clock_buffer {record} {
+  lassign $record inst output_net loads input_net
+  foreach load $loads {
+    $load disconnect
+    $load connect $output_net
+  }
+  est::estimate_parasitic_net [get_nets [$input_net getName]]
+  est::estimate_parasitic_net [get_nets [$output_net getName]]
+  sta::delays_invalid
+}
+
+proc register_hold_launch {clock_pin} {
+  set launch 1e9
+  set iterator [[$clock_pin instance] pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {$pin eq $clock_pin || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack ne ""} {
+      set launch [expr {min($launch, $slack)}]
+    }
+  }
+  $iterator finish
+  return $launch
+}
+
+proc advance_launches {clock low target setup_reserve hold_reserve {passes 4}} {
+  set touched {}
+  set removed_total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set pin_of [dict create]
+    set cells_of [dict create]
+    set below [dict create]
+    dict for {pin time} [late_arrivals $clock SS] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set key [$iterm getId]
+      dict set pin_of $key $pin
+      set cells [tree_cells_above $iterm]
+      dict set cells_of $key $cells
+      foreach inst $cells {
+        dict lappend below $inst $key
+      }
+    }
+    set launches {}
+    set failing 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                    -slack_max $target] {
+      incr failing
+      # The startpoint is the launching register's output pin
+      set start [sta::sta_to_db_pin [get_property $path startpoint]]
+      if {$start eq "NULL" || $start eq ""} {
+        continue
+      }
+      foreach iterm [[$start getInst] getITerms] {
+        set key [$iterm getId]
+        if {[dict exists $pin_of $key] && $key ni $launches} {
+          lappend launches $key
+        }
+      }
+    }
+    set done [dict create]
+    set removed 0
+    foreach key $launches {
+      if {[dict exists $done $key]} {
+        continue
+      }
+      foreach inst [lreverse [dict get $cells_of $key]] {
+        set name [$inst getName]
+        if {![string match delaybuf_* $name] && ![string match */delaybuf_* $name]} {
+          continue
+        }
+        if {[llength [[[tree_cell_input $inst] getNet] getITerms]] > 5} {
+          continue
+        }
+        set keys [dict get $below $inst]
+        if {[llength [lmap k $keys {if {[dict exists $done $k]} {set k} else continue}]] > 0} {
+          continue
+        }
+        set record [detach_clock_buffer $inst]
+        sta::worst_slack_cmd max
+        set earliest 1e9
+        set capture 1e9
+        set hold 1e9
+        foreach k $keys {
+          set pin [dict get $pin_of $k]
+          set arrivals [latest_clock_arrival $pin $clock SS]
+          set earliest [expr {min($earliest, $arrivals)}]
+          lassign [register_slacks $pin] launch_slack capture_slack
+          set capture [expr {min($capture, $capture_slack)}]
+          set hold [expr {min($hold, [register_hold_launch $pin])}]
+        }
+        set kept [expr {$earliest >= $low && $capture >= $setup_reserve && $hold >= $hold_reserve}]
+        puts [format "  %s: %d sinks, then from %.1f ps, capture setup %.1f ps, launch hold %.1f ps: %s" \
+          $name [llength $keys] $earliest $capture $hold [expr {$kept ? "removed" : "put back"}]]
+        foreach k $keys {
+          dict set done $k 1
+        }
+        if {$kept} {
+          remove_detached_buffer $record
+          lappend touched [[lindex $record end] getName]
+          incr removed
+          break
+        }
+        restore_clock_buffer $record
+      }
+    }
+    incr removed_total $removed
+    puts [format "Launch advance pass %d, %s: %d endpoints below %.1f ps, %d launching sinks, %d buffers removed" \
+      $pass $clock $failing $target [llength $launches] $removed]
+    if {$removed == 0} {
+      break
+    }
+  }
+  puts "Delay buffers removed above launching registers: $removed_total"
+  return [lsort -unique $touched]
+}
+
+# Find the late arrival of a clock at one sink at one corner, in ps
+proc latest_clock_arrival {pin clock corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  set found -1e9
+  set paths [$vertex path_iterator $edge max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner path_clock mark]
+        || $path_clock ne $clock || $path_corner ne $corner} {
+      continue
+    }
+    set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set found [expr {max($found, ([$path arrival] - [[sta::find_clock $clock] time $source_edge]) * 1e12)}]
+  }
+  $paths finish
+  return $found
+}
+
+# Give each distant load of a slow tie net a tie cell of its own
+# In run signoff_third seven of the 22 pins over the transition limit were
+# inputs in the back-substitution unit on one tie-low net, net21: one
+# TIELOx1 drove 18 constant inputs over a pin box of 97 um, up to 117 ps
+# at SS. repair_design does not buffer a tie cell's net, and a constant's
+# transition is checked like any other. Here every load of a tie net with
+# a pin over the limit at any corner, other than the load nearest the tie
+# cell, gets a new tie cell of the same master placed at it, as the
+# resizer's repair_tie_fanout does for every tie cell of a master. The new
+# cells are returned, to be legalized and their nets estimated.
+proc split_tie_nets {limit prefix} {
+  set block [ord::get_db_block]
+  set created {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      set loads {}
+      set slow 0
+      lassign [$inst getLocation] tie_x tie_y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load_inst [$iterm getInst]
+        set pin [get_pins [$load_inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] > $limit} {
+          set slow 1
+        }
+        lassign [$load_inst getLocation] x y
+        lappend loads [list [expr {abs($x - $tie_x) + abs($y - $tie_y)}] $iterm $x $y]
+      }
+      if {!$slow || [llength $loads] < 2} {
+        continue
+      }
+      set loads [lsort -real -index 0 $loads]
+      foreach load [lrange $loads 1 end] {
+        lassign $load distance iterm x y
+        set index [llength $created]
+        set tie [odb::dbInst_create $block $master ${prefix}_$index]
+        set tie_net [odb::dbNet_create $block ${prefix}_net_$index]
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+        $iterm disconnect
+        $iterm connect $tie_net
+        lappend created $tie
+      }
+      puts [format "Tie net %s of %s: %d loads given tie cells of their own" [$net getName] \
+        [$inst getName] [expr {[llength $loads] - 1}]]
+    }
+  }
+  global_connect
+  return $created
 }

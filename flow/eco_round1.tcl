@@ -8,6 +8,7 @@ source flow/eco_procs.tcl
 read_db $build_dir/routed.odb
 setup_design
 read_flow_constraints
+estimate_clock_wires
 set block [ord::get_db_block]
 
 # Annotate every corner with the routed parasitics
@@ -64,6 +65,13 @@ estimate_nets $moved
 step "Repairing data net slew and capacitance"
 repair_design -slew_margin 10 -cap_margin 10
 legalize_and_estimate $before
+
+# Give the distant loads of slow tie nets tie cells of their own
+step "Splitting slow tie nets"
+set ties [split_tie_nets $data_slew_limit eco1_tie]
+legalize_changed $before
+estimate_nets $ties
+puts "Tie cells added: [llength $ties]"
 
 # Delay the core clock's early gated groups as a whole
 # The skew limit is 55.5 ps, so with the latest sinks trimmed to 394 ps

@@ -9,6 +9,7 @@ source flow/eco_procs.tcl
 read_db $build_dir/eco1.odb
 setup_design
 read_flow_constraints
+estimate_clock_wires
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -74,6 +75,19 @@ step "Padding hold again"
 set pads [pad_hold_reserved 10 $hold_reserve $pad_delays eco2_hold]
 legalize_and_estimate $before
 puts "Hold pads in this round: $pad_count"
+
+# Advance the launching registers of the paths still below 5 ps at SS
+# The sinks keep the core clock's skew window: the latest arrival at SS
+# less 53 ps, 2.5 ps inside the 55.5 ps limit for the routing of the
+# changed nets. Their own paths keep 10 ps of setup at SS and 10 ps of
+# hold at every corner, the hold target of the pads above.
+step "Advancing launching registers"
+set arrivals [late_arrivals core_clk SS]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+puts [format "Core clock sinks at SS: %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $arrivals]] $latest]
+set advanced [advance_launches core_clk [expr {$latest - 53.0}] 5.0 10.0 10.0]
+puts "Clock nets changed by the advance: [llength $advanced]"
+report_corners eco2_advanced
 
 # Swap what is left to SLVT along the failing paths
 # The flavours share footprints, so a swap leaves the routes as they are.
