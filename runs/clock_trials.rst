@@ -189,6 +189,164 @@ setup path at SS is now ``x_out[32]`` of rotate processor 1 to
 this move yet: it is the useful-skew step that the slack row of
 ``signoff/pending`` names for the ECO.
 
+Clock wire estimates in the ECO
+-------------------------------
+
+In run signoff_third the ECO's first round stepped up 26 clock drivers
+and split 7 nets on placement estimates of the changed clock nets, and
+after routing and extraction 27 clock pins were still over 50 ps at SS and
+15 tree-cell inputs over 80 ps. ``estimate_trial.tcl`` reads that run's
+routed database with its extracted SPEF, estimates only the two nets of
+the core clock's second pin buffer (``clkpin_core_clk_133950``, which
+drives the root across 133 um), and reads the root (commit 4cfab8e, from
+the repository root):
+
+.. list-table::
+   :header-rows: 1
+
+   * - The pin buffer's nets
+     - Root input slew at SS (ps)
+     - Root output arrival (ps)
+     - delaybuf_73 output (ps)
+     - Core clock sinks at SS (ps)
+   * - Extracted
+     - 83.0
+     - 109.3
+     - 84.1
+     - 327.5 to 409.8
+   * - Estimated, the platform's clock wire values
+     - 202.7
+     - 166.2
+     - 108.2
+     - 373.7 to 467.5
+   * - Estimated, M5's values (``CLOCK_RC=M5``)
+     - 101.9
+     - 123.7
+     - 94.7
+     - 342.1 to 424.3
+
+The platform estimates clock wires at 51.4 mohm/um, where M5 has 19.3;
+the ECO routes its changed clock nets on M5 and M6. On these two nets
+alone the platform's values put every sink 46 to 58 ps late, and M5's
+values 14 to 15 ps. Since commit 4cfab8e both ECO rounds estimate clock
+wires with M5's values (``estimate_clock_wires``).
+
+The same script moved the pin buffer toward the root and sized it. With
+M5's values, the middle of the straight line took the root's input slew
+to 64.1 ps and its output to 122.2 ps, 1.5 ps earlier, and the delay
+chain at ``delaybuf_73_core_clk``, which the pin buffer also drives, 19.9
+ps later. A BUFx24 in place of the BUFx12f made the root 3.2 ps later as
+placed (126.9 ps in ``repeater_trial.tcl``). ``repeater_trial.tcl`` put a
+repeater between the pin buffer and the root instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repeater
+     - Root input slew (ps)
+     - Root output (ps)
+     - delaybuf_73 output (ps)
+   * - None (pin buffer's output net estimated)
+     - 101.8
+     - 119.6
+     - 90.6
+   * - BUFx12f at 0.35 of the way
+     - 49.2
+     - 118.3
+     - 75.5
+   * - BUFx12f at 0.5
+     - 35.3
+     - 117.3
+     - 77.3
+   * - BUFx12f at 0.65
+     - 25.1
+     - 118.3
+     - 78.9
+
+A repeater mends the root's input slew and brings the root 1 to 2 ps
+earlier, but the delay chain behind ``delaybuf_73_core_clk`` then comes
+12 to 15 ps earlier too: it leads to the basis unit's 4,147 sinks, which
+hold the core clock's earliest arrivals and whose setup paths have no
+reserve for a delay buffer (below). The flow does not insert it. The
+ECO's clock step now leaves the cells between the clock pin and the root
+unsplit; in run signoff_third their split had made the root 13.9 ps
+later.
+
+Launch advance on the ECO database of run signoff_third
+-------------------------------------------------------
+
+``advance_trial.tcl`` runs the ECO's launch advance
+(``advance_launches`` in ``flow/eco_procs.tcl``, commit 4cfab8e) on run
+signoff_third's round-2 database with round 2's SPEF at SS, TT and FF,
+with the skew window's lower end at the latest sink less 53 ps
+(357.0 ps). Each removal is timed again and stands only if the sinks
+below keep the window, 10 ps of setup on what they capture and 10 ps of
+hold at every corner on what they launch:
+
+- pass 1: ``delaybuf_49_core_clk`` (rotate processor 1's operand branch,
+  53 sinks, then from 366.6 ps), rotate processor 0's ``delaybuf_29`` and
+  rotate processor 1's ``delaybuf_47`` removed; ``delaybuf_80_core_clk``
+  above the basis unit's 4,147 sinks put back (capture setup -2.6 ps,
+  launch hold 5.8 ps);
+- pass 2: ``delaybuf_48_core_clk`` put back (its sinks would start at
+  352.3 ps, below the window), and nothing else moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup at SS, WNS and TNS (ps)
+     - -13.7, -21.4
+     - -1.9, -2.0
+   * - Setup at TT; FF (ps)
+     - +282.0; +424.0
+     - +292.7; +424.0
+   * - Hold at SS, TT, FF (ps)
+     - 19.4, 14.2, 9.0
+     - 19.4, 14.2, 9.4
+   * - Core clock sinks at SS (ps)
+     - 351.1 to 410.0
+     - 355.4 to 410.0
+
+The worst endpoints after it are ``u_basis/u_cmul/g_product[1].recode[5]``
+(-1.9 ps, LVT flop) and ``part_high[3][29]`` (-0.1 ps), which the ECO's
+SLVT swaps follow. A test of the held rule, with the buffer's SS delay
+taken off the hold slack of every corner before the move, kept both
+operand-branch buffers (launch hold 13.7 ps against 15.1 + 10 ps); timed
+after the move the hold did not change, since the operand registers'
+short paths stay inside the branch.
+
+The same script then ran the tie split (``split_tie_nets``): the tie-low
+net ``net21`` of ``u_regs/_1982__22`` gave 17 loads tie cells of their
+own, and no back-substitution input was left over 80 ps at SS.
+
+Leaf nets routed again on M2 to M4
+----------------------------------
+
+In run signoff_third 83 clock leaf nets have wire above M4 (197.6 um in
+all). ``leaf_guides_trial.tcl`` takes their wires off and routes them
+globally again in a pass of their own, as the flow's ECO routes its
+changed clock nets (commit 4cfab8e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ranges of the pass
+     - Guides on M1, M2, M3, M4, M5, M6
+   * - Signal M2 to M4, clock M5 and M6 (the flow's ECO)
+     - 1,419, 2,477, 1,431, 318, 75, 2
+   * - Signal and clock M2 to M4 (``LEAF_CLOCK=M2-M4``)
+     - 1,419, 2,776, 1,528, 182, 0, 0
+
+So the global router gives leaf nets guides on M5 and M6 when the clock
+range is there, and the leaf wire above M4 follows them. A detailed route
+of the second database (flow layers, 4 threads) stopped in its second
+iteration with DRT-1231 (a pin without access point), which the ECO's
+route step answers by routing again; it has not been run through that
+step, and the flow does not route leaf nets this way yet.
+
 Clock nets routed alone
 -----------------------
 
