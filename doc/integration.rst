@@ -400,26 +400,30 @@ top as asynchronous, against the bound in Port budgets.
 Open items
 ----------
 
-The block is not signed off. The views and the figures in
-``doc/generated/`` come from the database of run signoff_third (commit
-851254b), the last whole run of ``make signoff``; release 1.0 (run
-release_1_0) is the last release, and its figures are given in brackets.
-``signoff/pending`` lists each open item with its figure. What they mean
-for you at the chip top:
+Sign-off passes (run signoff_fourth: ``SIGNOFF PASS fluke_qrd: 28
+passed``), and one of the project's own checks fails: the clock-layer
+report. The views and the figures in ``doc/generated/`` come from the
+database of that run (flow at commit 4cfab8e, sign-off at commit b0a7439),
+the last whole run of ``make signoff``; release 1.0 (run release_1_0) is
+the last release, and its figures are given in brackets.
+``signoff/pending`` lists the open item with its figure. What the figures
+mean for you at the chip top:
 
-- Setup misses by up to 13.7 ps at three internal endpoints at SS, inside
-  rotate processor 1 (1.2 ps at one endpoint). No port path is affected.
-- 22 pins miss the 80 ps transition limit at SS (272), none of them a
-  port: inputs in the back-substitution unit and clock leaf buffers. The
-  output ports' buffers now sit at their pins.
-- Hold inside the block is met at every corner with at least 9.0 ps at
+- Setup is met in both modes at SS, TT and FF, with 1.1 ps left at SS
+  inside rotate processor 1 (-1.2 ps at one endpoint). Port paths keep
+  their budgets.
+- No pin is over the 80 ps transition limit at any corner (272 at SS).
+  The output ports' buffers sit at their pins.
+- Hold inside the block is met at every corner with at least 8.5 ps at
   FF (0.4 ps), which keeps the 6 ps that flat chip timing takes.
-- The core clock's insertion delay at SS is 410.0 ps, above the 400 ps
-  target, and its skew 58.9 ps (408.7 and 83.6 ps). Balance the chip tree
-  against the insertion delays in the table of section Clocks.
-- ``make clock-report`` finds 74.3 um of trunk wire below M5 beyond the
-  via landings and 197.6 um of leaf wire above M4, so the report fails.
-  The trunk lies on M5 and M6 apart from pieces of a few um at its pins.
+- The core clock's insertion delay at SS is 399.8 ps, 0.2 ps inside the
+  400 ps target, and its skew 50.0 ps (408.7 and 83.6 ps). Balance the
+  chip tree against the insertion delays in the table of section Clocks.
+- ``make clock-report`` finds 70.4 um of trunk wire below M5 beyond the
+  via landings, 10.3 um of trunk above M6 and 195.8 um of leaf wire above
+  M4, so the report fails. The trunk lies on M5 and M6 apart from pieces
+  of a few um at its pins; the leaf wire above M4 is mostly on three
+  back-substitution leaf nets and one sample-clock leaf net.
 - The block's own IR drop figure is given as the 3% limit that sign-off
   passed, not as a measured value.
 - Figures of paths that start or end at an SRAM rest on the SRAM's

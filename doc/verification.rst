@@ -463,8 +463,9 @@ of the second review's tests took 4.5 s and 4.0 s.
      - 98.9%
      - 90%
 
-In the sign-off runs of runs release_1_0 (commit 3a83817) and
-signoff_third (commit 851254b), both of RTL c3f4727, the bench passed 17
+In the sign-off runs of runs release_1_0 (commit 3a83817),
+signoff_third (commit 851254b) and signoff_fourth (sign-off at commit
+b0a7439), all of RTL c3f4727, the bench passed 17
 of 17 items, coverage and the mutant check passed with 28
 of 30 mutants caught in all modules and 14 of 20 in control logic, and the
 gate-level simulation passed 24 of 24 items: every bench run on the
@@ -747,8 +748,9 @@ as it should on copies of the placed netlist with one scan input cut, with
 one flip-flop's scan enable tied low (2,857 unknown bits on one chain),
 with an inverter added in a chain and the old chain table, with an empty
 chain, with a truncated netlist and with a line missing from the record.
-On the final netlists of runs signoff_second, release_1_0 and
-signoff_third, after detailed routing and the ECO, it passed with 46,398 bits on the 16 chains. It does not check that
+On the final netlists of runs signoff_second, release_1_0,
+signoff_third and signoff_fourth, after detailed routing and the ECO, it
+passed with 46,398 bits on the 16 chains. It does not check that
 the SRAM writes stay off during shift.
 
 Estimates

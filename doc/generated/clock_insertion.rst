@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from check_clock.tcl on the SS, TT and FF SPEF of commit 851254b, run signoff_third.
+   from check_clock.tcl on the SS, TT and FF SPEF of commit b0a7439, run signoff_fourth.
    Edits here are lost at the next run.
 
-Run signoff_third, commit 851254b.
+Run signoff_fourth, commit b0a7439.
 
 .. list-table::
    :header-rows: 1
@@ -14,16 +14,16 @@ Run signoff_third, commit 851254b.
      - FF (ps)
    * - ``core_clk``
      - 13,297
-     - 379.1 (351.1 to 410.0)
-     - 301.2 (274.9 to 332.1)
-     - 260.5 (235.2 to 291.5)
+     - 372.1 (349.8 to 399.8)
+     - 293.9 (275.6 to 318.0)
+     - 253.0 (235.7 to 276.6)
    * - ``smp_clk``
      - 2,573
-     - 251.7 (207.7 to 269.6)
-     - 198.7 (165.8 to 212.0)
-     - 170.9 (143.5 to 181.6)
+     - 252.0 (219.5 to 269.8)
+     - 199.1 (176.7 to 212.1)
+     - 171.4 (154.3 to 181.8)
    * - ``fab_clk``
      - 250
-     - 133.0 (126.6 to 143.3)
-     - 101.9 (95.8 to 111.3)
+     - 132.9 (126.6 to 143.2)
+     - 101.9 (95.8 to 111.2)
      - 85.6 (79.6 to 94.3)

@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from the abstract fluke_qrd.lef of commit 851254b, run signoff_third.
+   from the abstract fluke_qrd.lef of commit b0a7439, run signoff_fourth.
    Edits here are lost at the next run.
 
-Run signoff_third, commit 851254b.
+Run signoff_fourth, commit b0a7439.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from the comparison fluke_qrd_compare.rst of commit 851254b, run signoff_third.
+   from the comparison fluke_qrd_compare.rst of commit b0a7439, run signoff_fourth.
    Edits here are lost at the next run.
 
-Run signoff_third, commit 851254b.
+Run signoff_fourth, commit b0a7439.
 
 .. list-table::
    :header-rows: 1
@@ -19,90 +19,90 @@ Run signoff_third, commit 851254b.
      - ``act_basis[0]``
      - smp_clk
      - setup
-     - 16.4
-     - 16.4
-     - -26.2
-     - -26.2
+     - 22.8
+     - 22.8
+     - -21.9
+     - -21.9
    * - Actuator
      - ``act_basis[0]``
      - smp_clk
      - hold
-     - 71.0
-     - 71.7
-     - 83.8
-     - 83.9
+     - 65.5
+     - 66.3
+     - 80.1
+     - 80.2
    * - Actuator
      - ``act_coef_data[0]``
      - smp_clk
      - clock to output, late
-     - 392.8
-     - 380.3
-     - 246.8
-     - 241.6
+     - 385.4
+     - 372.9
+     - 242.1
+     - 236.9
    * - Actuator
      - ``act_coef_data[0]``
      - smp_clk
      - clock to output, early
-     - 385.0
-     - 308.0
-     - 246.8
-     - 201.0
+     - 377.6
+     - 299.4
+     - 242.1
+     - 195.0
    * - Observation
      - ``obs_sample[0]``
      - smp_clk
      - setup
-     - -67.6
-     - -67.6
-     - -64.0
-     - -64.0
+     - -41.3
+     - -41.3
+     - -56.3
+     - -56.3
    * - Observation
      - ``obs_sample[0]``
      - smp_clk
      - hold
-     - 144.6
-     - 145.5
-     - 111.2
-     - 111.2
+     - 125.9
+     - 126.5
+     - 108.1
+     - 108.3
    * - PIM
      - ``pim_coef_ready``
      - smp_clk
      - setup
-     - 178.0
-     - 178.0
-     - 74.5
-     - 74.5
+     - 187.4
+     - 187.4
+     - 82.3
+     - 82.3
    * - PIM
      - ``pim_coef_ready``
      - smp_clk
      - hold
-     - 60.7
-     - 62.0
-     - 73.7
-     - 73.9
+     - 45.3
+     - 46.7
+     - 61.2
+     - 61.7
    * - PIM
      - ``pim_coef_data[0]``
      - smp_clk
      - clock to output, late
-     - 481.2
-     - 474.5
-     - 310.0
-     - 306.9
+     - 472.5
+     - 465.9
+     - 303.7
+     - 300.5
    * - PIM
      - ``pim_coef_data[0]``
      - smp_clk
      - clock to output, early
-     - 480.6
-     - 393.3
-     - 305.7
-     - 253.6
+     - 471.9
+     - 384.0
+     - 299.4
+     - 246.6
    * - AHB-Lite
      - ``ahb_haddr[2]``
      - fab_clk
      - setup
      - 281.6
      - 281.6
-     - 130.8
-     - 130.8
+     - 130.6
+     - 130.6
    * - AHB-Lite
      - ``ahb_haddr[2]``
      - fab_clk
@@ -115,26 +115,26 @@ Run signoff_third, commit 851254b.
      - ``ahb_hrdata[0]``
      - fab_clk
      - clock to output, late
-     - 262.6
-     - 255.0
-     - 151.1
-     - 147.3
+     - 262.4
+     - 254.9
+     - 151.0
+     - 147.2
    * - AHB-Lite
      - ``ahb_hrdata[0]``
      - fab_clk
      - clock to output, early
-     - 261.9
-     - 206.8
+     - 261.7
+     - 206.6
      - 150.6
      - 120.9
    * - Reset
      - ``core_rst_n``
      - core_clk
      - setup
-     - -30.7
-     - 257.2
-     - -51.1
-     - 147.0
+     - -32.8
+     - 257.1
+     - -51.7
+     - 146.9
    * - Reset
      - ``core_rst_n``
      - core_clk

@@ -9,45 +9,51 @@ coefficients to the canceller over valid/ready links. An AHB-Lite slave
 controls it. It is one flat block, `fluke_qrd`, on ASAP7 at 900 MHz in the
 long-life grade, with eight `fakeram7_128x64` SRAMs.
 
-![Routed layout, M4 to M7, run signoff_third](doc/images/routed.png)
+![Routed layout, M4 to M7, run signoff_fourth](doc/images/routed.png)
 
-## State of main: run signoff_third
+## State of main: run signoff_fourth
 
-Main's figures come from run signoff_third (record in
-`runs/signoff_third.rst`), made in a clean clone with an empty `build/`:
-the stages up to detailed routing at commit 1b27c8a, and the rest by
-`make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record RUN=signoff_third`
-at commit 851254b, whose changes touch only the ECO stage. Its `eco`
-stage is now the routed ECO in two rounds: round 1 delays the core
-clock's early gated groups at their top clock gates, trims the latest
-delay chains, repairs data slew and steps up slow clock drivers; round 2
-pads hold, sizes for setup and repairs slew on round 1's extracted
-parasitics; each round routes and extracts its changes, and Vt swaps
-follow. Both rounds routed clean without a retry.
+Main's figures come from run signoff_fourth (record in
+`runs/signoff_fourth.rst`), made in a clean clone of main. Its stages up
+to detailed routing are run signoff_third's, copied with their content
+stamps, since their inputs are the same; the rest was made by `make
+signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record RUN=signoff_fourth` at
+commit 4cfab8e. That sign-off pass failed slack and electrical only on
+their pending rows, which were then taken out (commit b0a7439, which
+changes only `signoff/pending` and trial records), and the same command
+ran the sign-off and the own checks again on the same final database at
+that commit. The `eco` stage is the routed ECO in two rounds: round 1
+gives slow tie nets tie cells of their own, delays the core clock's early
+gated groups, trims the latest delay chains, repairs data slew and steps
+up or splits slow clock drivers, now with clock wires estimated on M5 and
+without splitting the cells on the root's path; round 2 pads hold, sizes
+for setup, repairs slew, advances the launching registers of the paths
+still short at SS by taking delay buffers off their clock chains where
+timing again keeps the skew window, setup and hold, and swaps to SLVT.
 
-The verdict is SIGNOFF FAIL: 25 classes passed, clocks failed only on
-its pending row (no clock pin is over 50 ps any more, and the row is
-taken out), and slack and electrical are open. Not signed off. These
-rows stay open in `signoff/pending`, each with its cause, attempts and
-next step:
+The verdict is **SIGNOFF PASS fluke_qrd: 28 passed** (not applicable:
+frozen, antenna, rebuilt, levels, faults, record). Of the project's own
+checks, scan shift, four-state reset, reset edges, grade settings, SLVT
+share, utilization and the clock check (insertion delay and skew) pass,
+and the clock-layer report fails: that is the one row left in
+`signoff/pending`, so the block's own closure is not complete. These
+figures changed since run signoff_third:
 
-| Open item | Run signoff_third | Run release_1_0 | Limit |
+| Item | Run signoff_fourth | Run signoff_third | Limit |
 |---|---|---|---|
-| Setup, func at SS | -13.7 ps at 3 of 32,797 endpoints (TNS -20.2 ps), rotate processor 1 | -1.2 ps at 1 endpoint | no failing endpoint |
-| Data slew | 22 pins over at SS, 21 at TT, 22 at FF | 272, 55, 52 | 80 ps |
-| Core clock insertion delay at SS | 410.0 ps | 408.7 ps | at most 400 ps |
-| Core clock skew at SS | 58.9 ps | 83.6 ps | at most 55.5 ps |
-| Clock layers | trunk 74.3 um below M5 beyond the landings and 12.4 um above M6, leaf 197.6 um above M4 | 74.3, 11.1, 87.8 um | 0 um each |
+| Setup, func at SS | +1.1 ps; +293.5 at TT, +411.3 at FF; shift +35.5 ps at SS | -13.7 ps at 3 of 32,797 endpoints | no failing endpoint |
+| Data slew | no pin over at SS, TT or FF | 22, 21, 22 pins over | 80 ps |
+| Core clock insertion delay at SS | 399.8 ps | 410.0 ps | at most 400 ps |
+| Core clock skew at SS | 50.0 ps | 58.9 ps | at most 55.5 ps |
+| Clock layers (open) | trunk 70.4 um below M5 beyond the landings and 10.3 um above M6, leaf 195.8 um above M4 | 74.3, 12.4, 197.6 um | 0 um each |
 
-Closed since release 1.0 by this run: clock slew (0 of 16,112 clock pins
-over 50 ps at TT, worst 48.6 ps) and the hold margin (19.4, 14.2 and
-9.0 ps at SS, TT and FF in both modes, against at least 6 ps).
-
-A routed trial on this run's ECO database took two delay buffers off
-rotate processor 1's operand branch, and a partial sign-off (slack,
-clocks, electrical, routing) then read setup met at every corner: +2.4 ps
-at SS, hold unchanged (`runs/clock_trials.rst`). The flow does not make
-that move yet.
+Closed by this run: setup (no failing endpoint in either mode at SS, TT
+or FF), data slew, the core clock's insertion delay and its skew. Open:
+the clock layers, the one row left in `signoff/pending`. A trial found
+why leaf nets reach M5 and M6: the global router gives them guides there
+when the clock range of their pass is M5 and M6, and none with both
+ranges at M2 to M4 (`runs/clock_trials.rst`); the flow does not route
+them that way yet.
 
 ## Release 1.0
 
@@ -78,15 +84,16 @@ Since the release, placement puts each output port's buffer at its pin
 (run place_port_buffers), the routed ECO in two rounds was tried on the
 release database (run eco_two_rounds) and then made the flow's `eco`
 stage, with the early gated groups delayed as a whole (runs
-clock_trials and signoff_third).
+clock_trials and signoff_third), and with the launch advance, the tie
+split and clock wires estimated on M5 (run signoff_fourth).
 
 | Work item | State |
 |---|---|
 | Specification, interface, review table, reference model, RTL, testbench, constraints, flow to global placement | Landed. |
-| Clock tree, hold padding, routing, ECO, finishing, GDS and hand-off view stages, own sign-off scripts, `make signoff` | Landed, and run to the GDS on the frozen RTL (run signoff_third). The `eco` stage is the routed ECO in two rounds. |
+| Clock tree, hold padding, routing, ECO, finishing, GDS and hand-off view stages, own sign-off scripts, `make signoff` | Landed, and run to the GDS on the frozen RTL (run signoff_fourth). The `eco` stage is the routed ECO in two rounds. |
 | Second plan review, cases 1 to 6 | Landed in the RTL, the specification, the reference model and the bench. |
-| Closure: every sign-off class to SIGNOFF PASS with the clock on its planned layers | Open. Run signoff_third closed clock slew and the hold margin; setup at SS, data slew, the core clock's insertion delay and skew, and the clock layers stay open (table at the top). |
-| Hand-off views, integration notes, release 1.0 | Release 1.0 is out from the best routed database, not signed off (run release_1_0). `make signoff` builds the views beside the sign-off run, and `doc/integration.rst` takes its pin spans, insertion delays and model comparison from the views of the last `make signoff`, now run signoff_third (`doc/generated/`). |
+| Closure: every sign-off class to SIGNOFF PASS with the clock on its planned layers | Open. Run signoff_fourth gives SIGNOFF PASS and closed setup, data slew and the core clock's insertion delay and skew; the clock layers stay open (table at the top). |
+| Hand-off views, integration notes, release 1.0 | Release 1.0 is out from the best routed database, not signed off (run release_1_0). `make signoff` builds the views beside the sign-off run, and `doc/integration.rst` takes its pin spans, insertion delays and model comparison from the views of the last `make signoff`, now run signoff_fourth (`doc/generated/`). |
 
 **RTL freeze** stands at commit c3f4727. The outline is fixed in the
 floorplan: die 162.054 x 226.876 um (36,766 um2), core 159.894 x 224.640
@@ -101,32 +108,33 @@ specification (section Size) gives the count by unit and the reasons.
 ## Targets and measured results
 
 Layout, timing, sign-off, bench, mutant and coverage figures come from
-run signoff_third (commit 851254b, RTL c3f4727). The bench, mutant and
-coverage figures equal those of run release_1_0 (commit 3a83817), which
-has the same RTL; the figures in brackets are that run's.
+run signoff_fourth (flow at commit 4cfab8e, sign-off at commit b0a7439,
+RTL c3f4727). The bench, mutant and coverage figures equal those of run
+release_1_0 (commit 3a83817), which has the same RTL; the figures in
+brackets are that run's.
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
 | Solve time, trigger to last coefficient (`bench_solve_cycles`) | at most 37,000 core cycles | 35,428 | yes |
-| Cells (`NUM_ROT` = 2) | about 52,000 (ceiling 104,000, size check 1.5 times) | 112,948 at synthesis; 146,781 standard cells with taps after the ECO | estimate corrected (see above) |
+| Cells (`NUM_ROT` = 2) | about 52,000 (ceiling 104,000, size check 1.5 times) | 112,948 at synthesis; 146,750 standard cells with taps after the ECO | estimate corrected (see above) |
 | Boundary-cell latency, input to parameters at the processors | at most 17 cycles | 16 | yes |
 | Internal-cell latency, R read to rotated output | at most 8 cycles | 7 | yes |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 14 | yes |
 | Coverage, lines / branches | 90% / 90% | 99.2% / 98.9% | yes |
 | Outline | 1.4 aspect at 53% utilization | die 162.054 x 226.876 um, 53.0% at the floorplan | yes |
 | Core clock setup at placement | WNS no worse than -55 ps | +9 ps, no failing endpoint | yes |
-| Setup after routing and the ECO, sign-off | no failing path | func SS: -13.7 ps at 3 of 32,797 endpoints, TNS -20.2 ps; met in shift and at TT and FF (-1.2 ps at 1 endpoint) | no |
-| Hold after routing, sign-off | at least 6 ps in every mode and corner | 19.4 ps at SS, 14.2 ps at TT, 9.0 ps at FF, in both modes (0.4 ps at FF) | yes |
-| Slew and clock slew, sign-off | 80 ps data, 50 ps clock | data: 22 pins over at SS, 21 at TT, 22 at FF (272, 55, 52); clock: no pin over, worst 48.6 ps at TT (22 pins over, worst 53.7 ps) | no (data) |
+| Setup after routing and the ECO, sign-off | no failing path | func: +1.1 ps at SS, +293.5 at TT, +411.3 at FF; shift: +35.5, +337.1, +507.5 ps (-1.2 ps at 1 endpoint) | yes |
+| Hold after routing, sign-off | at least 6 ps in every mode and corner | 23.7 ps at SS, 13.0 ps at TT, 8.5 ps at FF, in both modes (0.4 ps at FF) | yes |
+| Slew and clock slew, sign-off | 80 ps data, 50 ps clock | data: no pin over at SS, TT or FF (272, 55, 52); clock: no pin over, worst 48.9 ps at TT (22 pins over, worst 53.7 ps) | yes |
 | SLVT share | at most 28% of cells | 15.9% | yes |
 | Utilization after routing | at most 70% | 63.3% | yes |
-| Core clock insertion delay at SS, extracted | at most 400 ps | 410.0 ps (408.7) | no |
-| Core clock skew over the sinks at SS, extracted | at most 55.5 ps (5% of the period) | 58.9 ps (83.6) | no |
-| Sample and fabric clock insertion delay and skew | at most 400 ps; 5% of their periods | 269.6 and 61.9 ps; 143.3 and 16.7 ps | yes |
-| Clock layers: trunk on M5 and M6, leaves on M2 to M4 | no trunk below M5 beyond the 1 um via landings | trunk 74.3 um below M5 and 12.4 um above M6, leaf 197.6 um above M4 (74.3, 11.1 and 87.8 um) | no |
+| Core clock insertion delay at SS, extracted | at most 400 ps | 399.8 ps (408.7) | yes |
+| Core clock skew over the sinks at SS, extracted | at most 55.5 ps (5% of the period) | 50.0 ps (83.6) | yes |
+| Sample and fabric clock insertion delay and skew | at most 400 ps; 5% of their periods | 269.8 and 50.3 ps; 143.2 and 16.6 ps | yes |
+| Clock layers: trunk on M5 and M6, leaves on M2 to M4 | no trunk below M5 beyond the 1 um via landings | trunk 70.4 um below M5 and 10.3 um above M6, leaf 195.8 um above M4 (74.3, 11.1 and 87.8 um) | no |
 | Scan shift through all 16 chains, final netlist | every bit | 46,398 bits | yes |
 | Four-state reset simulation; reset edge watch | no unknown control output; resets change only at an edge | pass; pass | yes |
-| Routing, DRC, LVS | clean | detailed routing ended with no violation, and the routing check passes; drc passes (36,453 markers in 16 rules that stock blocks break too, not judged); lvs passes | yes |
+| Routing, DRC, LVS | clean | detailed routing ended with no violation, and the routing check passes; drc passes (36,494 markers in 16 rules that stock blocks break too, not judged); lvs passes | yes |
 | Static IR drop, power | within the limits | pass | yes |
 
 ## Using the repository
@@ -155,8 +163,10 @@ To rebuild main's figures and views from a clean checkout, run
 `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record RUN=NAME`: from an
 empty `build/` it runs the whole flow first (3 hours 10 minutes in run
 signoff_third, with trials and a CI run beside it, of which the ECO's
-two rounds took 72 minutes), then the sign-off run with the views beside
-it (45 minutes), then the own checks (6 minutes). Release 1.0 is rebuilt
+two rounds took 72 minutes; in run signoff_fourth the two rounds took
+102 minutes, with one routing retry and the launch advance), then the
+sign-off run with the views beside it (34 to 45 minutes), then the own
+checks (5 to 6 minutes). Release 1.0 is rebuilt
 the same way from its commit, d4d1b39. It leaves the views in
 `build/views/`, the figures of the integration notes in `doc/generated/`
 and the run's figures in `runs/signoff.csv`. `make views views-compare
@@ -175,7 +185,10 @@ flow's stages took: synthesis 7.5 minutes, placement 16, the clock tree
 8, repair after the tree 21.5, global routing 15, detailed routing 42 (12
 threads, 21.3 GB at its peak), ECO round 1 40 (its routing 20 minutes at
 12 threads, 20.3 GB), round 2 32, and the Vt swaps, finishing and the
-GDS 7 (`runs/signoff_third.rst`).
+GDS 7 (`runs/signoff_third.rst`). In run signoff_fourth ECO round 1 took
+59 minutes (its first routing stopped with DRT-1231 after 18 minutes and
+was run again), round 2 43, and the Vt swaps, finishing and the GDS 7.5
+(`runs/signoff_fourth.rst`).
 
 ## Documents
 
