@@ -342,10 +342,40 @@ changed clock nets (commit 4cfab8e):
 
 So the global router gives leaf nets guides on M5 and M6 when the clock
 range is there, and the leaf wire above M4 follows them. A detailed route
-of the second database (flow layers, 4 threads) stopped in its second
-iteration with DRT-1231 (a pin without access point), which the ECO's
-route step answers by routing again; it has not been run through that
-step, and the flow does not route leaf nets this way yet.
+of the second database on the flow's layers (4 threads, without the
+ECO's retry) stopped in its second iteration with DRT-1231, a pin without
+access point.
+
+``leaf_route_trial.sh`` holds the steps then run on the ECO database of
+run signoff_fourth, through detailed routing with the ECO's routing step
+at 8 threads (flow files of commit 9c07678): 85 leaf nets had wire above M4, their
+new guides lay on M1 to M4 only (1,433, 2,865, 1,560 and 191), and the
+route ended with 0 violations (1512, 26, 9, 0) in 16 minutes. The
+clock-layer report on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Trunk below M5 beyond the landings (um)
+     - Trunk above M6 (um)
+     - Leaf above M4 (um)
+   * - Run signoff_fourth
+     - 70.36
+     - 10.30
+     - 195.80
+   * - Leaf nets routed again on M2 to M4
+     - 70.36
+     - 10.30
+     - 81.21 (M5 66.2, M6 15.0)
+
+The detailed router still put 81 um of leaf wire on M5 and M6 against
+guides that have none there, the most on
+``clknet_leaf_4_u_capture/u_fifo/g_entry[1].g_gated.entry_clk`` (8.98 um)
+and ``clknet_2_1__leaf_u_solver/u_backsub/g_work[3].write_clk`` (7.87 um).
+The leaf pass takes 59% of that wire off, and does not close the report;
+the flow does not route leaf nets this way yet, and no timing was read on
+the result.
 
 Clock nets routed alone
 -----------------------

@@ -52,8 +52,11 @@ or FF), data slew, the core clock's insertion delay and its skew. Open:
 the clock layers, the one row left in `signoff/pending`. A trial found
 why leaf nets reach M5 and M6: the global router gives them guides there
 when the clock range of their pass is M5 and M6, and none with both
-ranges at M2 to M4 (`runs/clock_trials.rst`); the flow does not route
-them that way yet.
+ranges at M2 to M4. Routed again that way on this run's ECO database,
+the leaf wire above M4 fell from 195.8 to 81.2 um, which the detailed
+router laid there against the guides (`runs/clock_trials.rst`); the flow
+does not route leaf nets that way yet, and the trunk figures did not
+change.
 
 ## Release 1.0
 
@@ -175,8 +178,9 @@ and `make -j3 doc-figures` their figures.
 
 `build/` is not committed. Every result is rebuilt from the committed files.
 On this machine `make ci` took 26 minutes on clean clones of commits
-ba25370 and 3a2a7e2, run as `.ci/run` with only PATH in the environment
-and an empty HOME while flow runs shared the machine: `make -j 4` runs the sign-off subset
+ba25370 and 3a2a7e2, while flow runs shared the machine, and 19 minutes
+on commit 9c07678 beside one routing trial, each run as `.ci/run` with
+only PATH in the environment and an empty HOME: `make -j 4` runs the sign-off subset
 (11 minutes, mutants the longest part) beside synthesis and placement,
 and the early sign-off runs its six timing sessions at once. Early
 sign-off on the placed database passes placement (taps), sdc, constrained
