@@ -36,7 +36,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 # The project's own sign-off checks
 OWN_CHECKS := check-scan-shift check-reset-x check-reset-edge check-grade check-clock-layers clock-report check-clock check-cells
 
-.PHONY: all ci ci-flow signoff-fast early signoff $(OWN_CHECKS) grade synth floorplan pdn scan place cts-tree cts groute droute eco cells check-floorplan image routed-image clean-flow FORCE
+.PHONY: all ci ci-flow signoff-fast early signoff $(OWN_CHECKS) grade synth floorplan pdn scan place cts-tree cts groute clock-route droute eco cells check-floorplan image routed-image clean-flow FORCE
 
 all: ci-flow
 
@@ -57,9 +57,10 @@ $(eval $(call content_stamp,floorplan,flow/setup.tcl flow/floorplan.tcl))
 $(eval $(call content_stamp,pdn,flow/setup.tcl flow/pdn.tcl))
 $(eval $(call content_stamp,scan,flow/setup.tcl flow/scan.tcl flow/scan_trace.tcl))
 $(eval $(call content_stamp,place,flow/setup.tcl flow/place.tcl flow/scan_enable.tcl flow/stitch.tcl flow/scan_trace.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,cts_tree,flow/setup.tcl flow/cts.tcl flow/clock_nets.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,cts,flow/setup.tcl flow/cts_repair.tcl flow/hold.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,cts_tree,flow/setup.tcl flow/cts.tcl flow/clock_nets.tcl scripts/targets.tcl scripts/leaf_reach.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,cts,flow/setup.tcl flow/cts_repair.tcl flow/clock_nets.tcl flow/hold.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,groute,flow/setup.tcl flow/groute.tcl flow/clock_nets.tcl flow/hold.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,clock_route,flow/setup.tcl flow/clock_route.tcl flow/clock_nets.tcl))
 $(eval $(call content_stamp,droute,flow/setup.tcl flow/droute.tcl flow/extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco1,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round1.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco2,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round2.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
@@ -118,9 +119,18 @@ groute: $(FLOW)/groute.odb
 $(FLOW)/groute.odb: $(FLOW)/cts.odb $(STAMPS)/groute.sha256
 	$(call run_logged,groute,$(OPENROAD) flow/groute.tcl)
 
-# Detailed routing
+# Clock nets routed in detail alone, then their layer report
+# The report shows what the clock pass left before the signals are
+# routed. It does not stop the flow, since the final database is judged.
+clock-route: $(FLOW)/clock_routed.odb
+$(FLOW)/clock_routed.odb: $(FLOW)/groute.odb $(STAMPS)/clock_route.sha256
+	$(call run_logged,clock_route,$(OPENROAD_ROUTE) flow/clock_route.tcl)
+	-ODB=$@ $(OPENROAD) scripts/clock_layers.tcl > $(LOGS)/clock_layers_pass.log 2>&1
+	@grep -E '^(PASS|FAIL) ' $(LOGS)/clock_layers_pass.log | sed 's/^/  clock pass: /'
+
+# Detailed routing of the signals around the clock
 droute: $(FLOW)/routed.odb
-$(FLOW)/routed.odb: $(FLOW)/groute.odb $(STAMPS)/droute.sha256
+$(FLOW)/routed.odb: $(FLOW)/clock_routed.odb $(STAMPS)/droute.sha256
 	$(call run_logged,droute,$(OPENROAD_ROUTE) flow/droute.tcl)
 
 # Routed ECO in two rounds, then Vt swaps

@@ -74,3 +74,21 @@ proc clock_net_classes {{ports {core_clk smp_clk fab_clk}}} {
   }
   return [list [dict get $classes trunk] [dict get $classes leaf] [dict get $classes mixed]]
 }
+
+# Keep room beside the clock cells' pins
+# Two sites each side (0.108 um) keep other cells' pins off three M3 and
+# two M4 tracks beside each pin of a tree cell, so that the trunk's via
+# stack can rise from the pin within its landing. The padding lives only
+# in the session, so every stage sets it before it legalizes.
+proc pad_clock_cells {} {
+  lassign [clock_net_classes] trunk_nets leaf_nets mixed_nets
+  set cells [dict create]
+  foreach net [concat $trunk_nets $leaf_nets $mixed_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+      dict set cells [[$driver getInst] getName] 1
+    }
+  }
+  set_placement_padding -instances [get_cells [dict keys $cells]] -left 2 -right 2
+  puts "Padding [dict size $cells] clock tree cells by 2 sites each side"
+}

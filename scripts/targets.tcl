@@ -5,6 +5,12 @@ set clock_ports {core_clk smp_clk fab_clk}
 set target(skew_percent) 5.0
 set target(insertion_ps) 400.0
 
+# Leaf reach budget
+# The longest distance from a leaf driver to its farthest sink that M2 to
+# M4 wire carries within the clock slew limit, as derived in the
+# specification, section Clock tree.
+set target(leaf_reach_um) 14.0
+
 # Clock routing layers
 # A trunk net must still drop through M2 to M4 to reach its buffer pins on
 # M1, so lower-layer wire within pin_access_um of one of its own pins is
