@@ -86,9 +86,13 @@ proc pad_clock_cells {} {
   foreach net [concat $trunk_nets $leaf_nets $mixed_nets] {
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
-      dict set cells [[$driver getInst] getName] 1
+      dict set cells [$driver getInst] 1
     }
   }
-  set_placement_padding -instances [get_cells [dict keys $cells]] -left 2 -right 2
+
+  # Pad by database instance, since escaped names defeat get_cells
+  foreach inst [dict keys $cells] {
+    dpl::set_padding_inst $inst 2 2
+  }
   puts "Padding [dict size $cells] clock tree cells by 2 sites each side"
 }
