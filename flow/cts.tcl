@@ -229,9 +229,10 @@ puts "  $split mixed nets split"
 
 # Split the leaf nets that reach too far
 # A leaf whose farthest sink lies beyond the reach budget breaks the clock
-# slew limit on M2 to M4 wire. Its sinks are halved across their longer
-# side until each group lies within 80% of the budget of its middle, which
-# leaves room for legalization. The driver moves to the middle of the
+# slew limit on M2 to M4 wire. Every leaf beyond 90% of the budget is
+# taken, since legalization moved drivers by up to 3 um. Its sinks are
+# halved across their longer side until each group lies within 80% of the
+# budget of its middle. The driver moves to the middle of the
 # first group, and a copy of it on the same input net drives each other
 # group, so that no level is added.
 step "Splitting long leaf nets"
@@ -273,7 +274,7 @@ set long_leaves 0
 set added 0
 foreach entry [leaf_reach $leaf_nets] {
   lassign $entry reach sink_count name
-  if {$reach <= $target(leaf_reach_um)} {
+  if {$reach <= 0.9 * $target(leaf_reach_um)} {
     continue
   }
   incr long_leaves
@@ -321,7 +322,7 @@ foreach entry [leaf_reach $leaf_nets] {
   }
   puts [format "  %s: reach %.1f um, %d sinks in %d groups" $name $reach $sink_count [llength $groups]]
 }
-puts "  $long_leaves leaf nets over $target(leaf_reach_um) um, $added drivers added"
+puts "  $long_leaves leaf nets over [expr {0.9 * $target(leaf_reach_um)}] um, $added drivers added"
 
 # Time the built tree
 # The constraints are read again so that the port budgets count from the
