@@ -60,7 +60,7 @@ $(eval $(call content_stamp,place,flow/setup.tcl flow/place.tcl flow/scan_enable
 $(eval $(call content_stamp,cts_tree,flow/setup.tcl flow/cts.tcl flow/clock_nets.tcl scripts/targets.tcl scripts/leaf_reach.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,cts,flow/setup.tcl flow/cts_repair.tcl flow/clock_nets.tcl flow/hold.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,groute,flow/setup.tcl flow/groute.tcl flow/clock_nets.tcl flow/hold.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,clock_route,flow/setup.tcl flow/clock_route.tcl flow/clock_nets.tcl))
+$(eval $(call content_stamp,clock_route,flow/setup.tcl flow/clock_route.tcl flow/clock_nets.tcl scripts/targets.tcl))
 $(eval $(call content_stamp,droute,flow/setup.tcl flow/droute.tcl flow/extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco1,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round1.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco2,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round2.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
@@ -119,12 +119,14 @@ groute: $(FLOW)/groute.odb
 $(FLOW)/groute.odb: $(FLOW)/cts.odb $(STAMPS)/groute.sha256
 	$(call run_logged,groute,$(OPENROAD) flow/groute.tcl)
 
-# Clock nets routed in detail alone, then their layer report
-# The report shows what the clock pass left before the signals are
+# Clock nets routed in detail alone, trunk then leaves, and their layer
+# report
+# The report shows what the clock passes left before the signals are
 # routed. It does not stop the flow, since the final database is judged.
 clock-route: $(FLOW)/clock_routed.odb
 $(FLOW)/clock_routed.odb: $(FLOW)/groute.odb $(STAMPS)/clock_route.sha256
-	$(call run_logged,clock_route,$(OPENROAD_ROUTE) flow/clock_route.tcl)
+	$(call run_logged,clock_trunk,CLOCK_PASS=trunk $(OPENROAD_ROUTE) flow/clock_route.tcl)
+	$(call run_logged,clock_leaf,CLOCK_PASS=leaf $(OPENROAD_ROUTE) flow/clock_route.tcl)
 	-ODB=$@ $(OPENROAD) scripts/clock_layers.tcl > $(LOGS)/clock_layers_pass.log 2>&1
 	@grep -E '^(PASS|FAIL) ' $(LOGS)/clock_layers_pass.log | sed 's/^/  clock pass: /'
 

@@ -485,11 +485,75 @@ the placed design with the wire model of M5, the trunk layer. The root
 buffer is a ``BUFx12f`` in SLVT, and the tree uses ``BUFx4``, ``BUFx8`` and
 ``BUFx12f`` in SLVT, which is faster than LVT by about an eighth and keeps
 the insertion delay within 400 ps. The tree adds about a thousand cells to
-the SLVT share. Sinks are clustered in groups of at most 24 within
-30 um, about one SRAM height, and wires are buffered every 70 um. Every
-clock gate is a sink of its parent tree and the root of a tree of its own,
-and the builder balances the gated branches against the free ones by
-adding levels.
+the SLVT share. Sinks are clustered in groups of at most 24 within a
+diameter of 1.6 times the leaf reach budget below (22.4 um), and wires are
+buffered every 70 um. Every clock gate is a sink of its parent tree and
+the root of a tree of its own, and the builder balances the gated branches
+against the free ones by adding levels.
+
+Leaf reach budget
+~~~~~~~~~~~~~~~~~
+
+Leaf nets are routed on M2 to M4, whose wire has about twice the
+resistance of M5 (40 against 19 ohm/um), so a leaf driver carries the
+clock only a short way within the 50 ps clock slew limit. The reach of a
+leaf net is the Manhattan distance from its driver's output pin to its
+farthest sink pin, as placed. ``scripts/leaf_budget.tcl`` finds the longest
+reach with OpenSTA. A leaf driver in SLVT, driven with a 45 ps slew,
+drives 24 ``SDFHx1`` clock pins spread evenly along a path as long as the
+reach, which carries 3.1 um of M2 and M3 wire per um of reach (the median
+of the routed leaf nets in run signoff_fourth) at the flow's layer values,
+with the grade's derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf driver
+     - Reach at SS (um)
+     - Reach at TT (um)
+     - Reach at FF (um)
+     - Delay at SS, longest reach and 1 um (ps)
+   * - ``BUFx8``
+     - 22.4
+     - 27.4
+     - 29.0
+     - 51.2, 37.6
+   * - ``BUFx12f``
+     - 27.8
+     - 30.5
+     - 30.9
+     - 40.3, 25.7
+   * - ``BUFx16f``
+     - 29.4
+     - 31.3
+     - 31.3
+     - 43.2, 28.2
+
+The model is optimistic. In run signoff_fifth a back-substitution leaf
+with 10 sinks and 25.7 um of reach, routed on M2 to M4, reached 61.3 ps at
+TT, which the model gives only at 40.8 um. The routed reach is therefore
+taken as 0.63 of the model's, and the budget is 0.63 times the shortest
+reach in the table (``BUFx8`` at SS), rounded down to 14 um. A leaf at the
+budget takes at most about 51 ps of the core clock's 400 ps of insertion
+delay at SS, about 14 ps more than a leaf driver with its sinks beside it,
+which leaves the rest to the pin wire, the trunk, the clock gates and the
+delay chains.
+
+After the tree is built, each leaf net that reaches beyond 90% of the
+budget is split, since legalization moved leaf drivers by up to 3 um.
+Its sinks are halved across their longer side until each group lies
+within 80% of the budget of its middle, which leaves room for
+legalization. The driver moves to the middle of the first group, and a
+copy of it on the same input net drives each other group, so that no level
+is added. Once the tree is legalized, the stage reports the longest leaf
+of each clock and stops if any leaf is still beyond the budget.
+
+Every tree cell (buffer, inverter and clock gate) is legalized with two
+sites (0.108 um) of padding on each side, in the tree stage and in every
+later stage up to global routing. That keeps other cells' pins off three
+M3 tracks (0.036 um pitch) and two M4 tracks (0.048 um pitch) beside each
+pin of a tree cell, so that a trunk net's via stack can rise from the pin
+within its 1.0 um landing.
 
 Before the tree is built, every clock gate is resized from the
 ``ICGx1_ASAP7_75t_R`` that synthesis maps to an SLVT ``ICGx2`` (eight sinks
@@ -540,8 +604,20 @@ After the global route of every net, and after the incremental routes of
 the repairs, the clock nets are routed again in a pass of their own, in
 which the global router gives M5 and M6 to the trunk nets (clock nets
 without a register clock pin) and M2 to M4 to the leaf nets. That pass
-replaces the guides of the clock nets only, and the detailed router
-follows the guides.
+replaces the guides of the clock nets only. A leaf net that the router
+took for trunk, because none of its pins is a register clock pin, gets a
+further pass with both ranges on M2 to M4.
+
+The detailed router treats a guide as a cost, not a bound, and takes M7
+for trunk nets when M7 is in its range. The clock nets are therefore
+routed in detail in a stage of their own, before the signals, with every
+signal net held out of the router and M6 as the top layer, so that trunk
+nets cannot reach M7 and leaf nets find M2 to M4 free of signal wires.
+The signal nets are then routed around the clock wires, which the router
+keeps in its first iteration. A clock net is routed again only where it
+takes part in a violation. The clock-layer report is run on the clock
+stage's database as well as on the final one. The ECO rounds still route
+their changed clock nets together with their signal nets.
 
 A trunk net must still come down from M5 to the pins of its cells on M1.
 Wire of a trunk net below M5 counts as the landing of that via stack only

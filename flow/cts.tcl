@@ -365,9 +365,11 @@ proc chain_above {pin} {
 # chain loses one buffer for each 25 ps by which the latest arrival of its
 # sinks at SS exceeds the target, which keeps the insertion delay, and with
 # it the skew, as low as the tree allows. Nested chains move with the
-# chain above them, so the trim is run again on the new arrivals.
+# chain above them, so the trim is run again on the new arrivals until it
+# removes nothing. Three rounds left the latest sinks 35 ps above the
+# target in run signoff_sixth's tree.
 set buffer_delay 25.0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
   step "Trimming the delay chains, round $round"
   set removed_total 0
   set arrivals [::clock_arrival::latencies]
