@@ -2,7 +2,8 @@ Runs
 ====
 
 This folder keeps the table of flow runs and a short record of each run
-that decided something. ``signoff.csv`` is written by ``signoff run
+that decided something. The `history of the block <history.rst>`_ keeps the
+narrative of the whole runs and of release 1.0, with their old results. ``signoff.csv`` is written by ``signoff run
 --record``, last by run signoff_fourth; run signoff_fifth's record was
 not taken into it, since main keeps run signoff_fourth's flow. A run is
 named after its record. Slack is setup
