@@ -188,17 +188,19 @@ early: $(FLOW)/placed.odb
 # and the target fails if any failed.
 
 # The views and the figures that the integration notes take from them are
-# built beside the sign-off run, which reads none of them.
+# built beside the sign-off run, which reads none of them. The figures that
+# read the sign-off report follow the run.
 # SIGNOFF_ARGS takes --record for the run that the README reports.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
 signoff: $(FLOW)/final.gds
 	@mkdir -p $(LOGS); status=0; \
-	{ $(MAKE) --no-print-directory views views-compare && $(MAKE) --no-print-directory -j 3 doc-figures; } \
+	{ $(MAKE) --no-print-directory views views-compare && $(MAKE) --no-print-directory -j 3 $(DOC_VIEW_FIGURES); } \
 		> $(LOGS)/views_all.log 2>&1 & views=$$!; \
 	signoff run signoff/fluke_qrd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$views || { status=1; tail -20 $(LOGS)/views_all.log; }; \
+	$(MAKE) --no-print-directory doc-figures || status=1; \
 	$(MAKE) --no-print-directory --keep-going -j 4 --output-sync=target $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -108,7 +108,10 @@ clock-report: $(VIEWS_ODB)
 # content starts the clock sessions again when the views change.
 DOC_GENERATED := doc/generated
 DOC_BUILD := $(BUILD)/doc
-DOC_FIGURES := $(addprefix $(DOC_GENERATED)/,pin_spans.rst clock_insertion.rst views_compare.rst)
+DOC_VIEW_FIGURES := $(addprefix $(DOC_GENERATED)/,pin_spans.rst clock_insertion.rst views_compare.rst)
+DOC_FIGURES := $(DOC_VIEW_FIGURES) $(DOC_GENERATED)/integration_figures.rst
+SIGNOFF_REPORT := $(BUILD)/signoff/fluke_qrd/report.json
+PLATFORM_TRACKS := $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 DOC_CLOCK_LOGS := $(foreach corner,$(VIEW_CORNERS),$(DOC_BUILD)/check_clock_$(corner).log)
 DOC_VIEWS := $(VIEWS_ODB) $(VIEWS_DIR)/fluke_qrd.lef $(VIEWS_DIR)/fluke_qrd_compare.rst \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fluke_qrd_$(corner).spef)
@@ -119,6 +122,8 @@ doc-figures: $(DOC_FIGURES)
 
 $(DOC_BUILD)/views.txt: FORCE
 	@mkdir -p $(DOC_BUILD)
+	@missing=$$(for file in $(DOC_VIEWS); do [ -s $$file ] || echo $$file; done); \
+		if [ -n "$$missing" ]; then echo "doc-figures: FAIL missing input" $$missing; exit 1; fi
 	@sha256sum $(DOC_VIEWS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Figures are for the views in $(VIEWS_DIR)"; fi
 
@@ -144,3 +149,9 @@ $(DOC_GENERATED)/clock_insertion.rst: $(DOC_CLOCK_LOGS) scripts/doc_figures.py
 
 $(DOC_GENERATED)/views_compare.rst: $(DOC_BUILD)/views.txt scripts/doc_figures.py
 	python3 scripts/doc_figures.py compare $(VIEWS_DIR)/fluke_qrd_compare.rst $@
+
+# Supply pins, pin tracks and IR drop
+# The sign-off report changes with every run, so this file is written on
+# every call. It needs a whole sign-off run on the views' database.
+$(DOC_GENERATED)/integration_figures.rst: $(DOC_BUILD)/views.txt scripts/doc_figures.py FORCE
+	python3 scripts/doc_figures.py integration $(VIEWS_DIR)/fluke_qrd.lef $(PLATFORM_TRACKS) $(SIGNOFF_REPORT) $(VIEWS_ODB) $@

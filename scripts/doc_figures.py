@@ -3,6 +3,8 @@
 
 import argparse
 import fnmatch
+import hashlib
+import json
 import os
 import re
 import sys
@@ -303,6 +305,212 @@ def views_compare(arguments):
     write_figure(arguments.output, origin, source, body)
 
 
+# Supply pins, pin tracks and IR drop
+
+ORIENTATIONS = [("R0", False, False), ("MY", True, False), ("MX", False, True), ("R180", True, True)]
+
+# Coordinates in half nanometres, so that pin centres stay whole
+GRID = 2000
+
+
+def on_grid(value):
+    return round(value * GRID)
+
+
+def from_grid(value):
+    return f"{value / GRID:.4f}".rstrip("0").rstrip(".")
+
+
+def read_tracks(path):
+    lines = read_lines(path)
+    tracks = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0] != "make_tracks":
+            continue
+        options = dict(zip(words[2::2], words[3::2]))
+        try:
+            grid = {axis: (on_grid(float(options[f"-{axis}_offset"])), on_grid(float(options[f"-{axis}_pitch"])))
+                    for axis in ("x", "y")}
+        except (KeyError, ValueError):
+            raise FigureError(f"{path}:{number}: make_tracks does not parse: {line.strip()}")
+        tracks.setdefault(words[1], []).append(grid)
+    if not tracks:
+        raise FigureError(f"{path}: no make_tracks command")
+    return tracks
+
+
+def layer_track(tracks, layer, axis, path):
+    grids = tracks.get(layer)
+    if not grids:
+        raise FigureError(f"{path}: no tracks for {layer}")
+    if len(grids) > 1:
+        raise FigureError(f"{path}: {layer} has {len(grids)} track patterns, one is needed")
+    return grids[0][axis]
+
+
+def supply_rows(pins, width, height):
+    rows = []
+    for name, pin in sorted(pins.items()):
+        if pin["use"] not in ("POWER", "GROUND"):
+            continue
+        layers = sorted({layer for layer, _ in pin["shapes"]})
+        if layers != ["M9"]:
+            raise FigureError(f"supply pin {name} has shapes on {', '.join(layers) or 'no layer'}, only M9 is expected")
+        boxes = sorted(tuple(on_grid(value) for value in box) for _, box in pin["shapes"])
+
+        # Straps run north to south, all over one span
+        straps = boxes
+        spans = {(y1, y2) for _, y1, _, y2 in straps}
+        if len(spans) != 1 or any(x2 - x1 >= y2 - y1 for x1, y1, x2, y2 in straps):
+            raise FigureError(f"supply pin {name} is not a set of north-to-south straps over one span")
+        widths = {x2 - x1 for x1, _, x2, _ in straps}
+        if len(widths) != 1:
+            raise FigureError(f"supply pin {name} has straps of {len(widths)} widths")
+        strap_width = widths.pop()
+        lefts = [x1 for x1, _, _, _ in straps]
+        pitches = {right - left for left, right in zip(lefts, lefts[1:])}
+        if len(pitches) > 1:
+            raise FigureError(f"supply pin {name} has straps on {len(pitches)} pitches")
+        pitch = pitches.pop() if pitches else 0
+        mirrored = on_grid(width) - lefts[-1] - strap_width
+        count = len(straps)
+        series = f"+ {from_grid(pitch)} k, k = 0 to {count - 1}" if count > 1 else ""
+        rows.append([f"``{name}``", str(count), from_grid(strap_width),
+                     f"{from_grid(lefts[0])} {series}".strip(), f"{from_grid(mirrored)} {series}".strip()])
+        progress(f"{name}: {count} straps on M9, {from_grid(strap_width)} um wide, "
+                 f"left edges from {from_grid(lefts[0])} um, {from_grid(mirrored)} um mirrored")
+    if not rows:
+        raise FigureError("the abstract has no supply pin")
+    return rows
+
+
+def track_offsets(pins, width, height, tracks, tracks_path):
+    # Position of each signal pin along its edge, and the track it must meet
+    signal = []
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        edge, layer, position = pin_place(name, pin["shapes"], width, height)
+        axis = "y" if edge in ("West", "East") else "x"
+        signal.append((name, axis, on_grid(position), layer_track(tracks, layer, axis, tracks_path)))
+    if not signal:
+        raise FigureError("the abstract has no signal pin")
+
+    # Offset of a mirrored copy's corner on each axis
+    size = {"x": on_grid(width), "y": on_grid(height)}
+    grids = {}
+    for _, axis, _, grid in signal:
+        grids.setdefault(axis, set()).add(grid)
+    offsets = {}
+    for axis, found in grids.items():
+        if len(found) > 1:
+            raise FigureError(f"the pins along {axis} stand on {len(found)} track patterns, one is needed")
+        offset, pitch = found.pop()
+        offsets[axis] = (pitch, (2 * offset - size[axis]) % pitch)
+
+    # Every pin on a track in every orientation
+    rows = []
+    for orientation, mirror_x, mirror_y in ORIENTATIONS:
+        corner = {axis: offsets[axis][1] if mirrored else 0
+                  for axis, mirrored in (("x", mirror_x), ("y", mirror_y)) if axis in offsets}
+        missed = []
+        for name, axis, position, (offset, pitch) in signal:
+            mirrored = mirror_x if axis == "x" else mirror_y
+            placed = corner[axis] + (size[axis] - position if mirrored else position)
+            if (placed - offset) % pitch:
+                missed.append(name)
+        if missed:
+            raise FigureError(f"{len(missed)} pins off their tracks in {orientation}: {', '.join(missed[:10])}")
+        rows.append([orientation] + [from_grid(corner.get(axis, 0)) for axis in ("x", "y")])
+        progress(f"{orientation}: corner at x {from_grid(corner.get('x', 0))}, y {from_grid(corner.get('y', 0))}"
+                 f" modulo the pitch, {len(signal)} pins on their tracks")
+    pitches = {axis: from_grid(offsets[axis][0]) if axis in offsets else "" for axis in ("x", "y")}
+    return rows, pitches, len(signal)
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 24), b""):
+                digest.update(block)
+    except OSError as error:
+        raise FigureError(f"cannot read {path}: {error.strerror}")
+    return digest.hexdigest()
+
+
+def ir_result(path, database, run):
+    progress(f"reading {path}")
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except OSError as error:
+        raise FigureError(f"cannot read {path}: {error.strerror}; run make signoff first")
+    except json.JSONDecodeError as error:
+        raise FigureError(f"{path}: not a sign-off report: {error}")
+    if report.get("early") or "ir" in report.get("not_run", []):
+        raise FigureError(f"{path}: an early or partial run without the ir check; a whole run is needed")
+    check = report.get("checks", {}).get("ir")
+    if check is None:
+        raise FigureError(f"{path}: no ir check")
+    if check.get("status") not in ("pass", "fail", "open"):
+        raise FigureError(f"{path}: the ir check gave {check.get('status')}, not a figure")
+
+    # Sign-off must have read the database of the views
+    progress(f"hashing {database}")
+    if file_digest(database) not in report.get("inputs", {}).values():
+        raise FigureError(f"{path}: the sign-off run did not read {database}")
+
+    figures = check.get("figures", {})
+    try:
+        share = figures["ir_drop_pct"]["value"]
+        volts = figures["ir_drop_mv"]["value"]
+    except (KeyError, TypeError):
+        raise FigureError(f"{path}: the ir check has no ir_drop_pct or ir_drop_mv figure")
+    nets = sorted(item["name"].split("/", 1)[1] for item in check.get("items", []) if item["name"].startswith("drop/"))
+    if not nets:
+        raise FigureError(f"{path}: the ir check has no drop item")
+    verdict = {"pass": "passed", "fail": "failed", "open": "failed, with a pending row,"}[check["status"]]
+    progress(f"ir {check['status']}, worst drop {share:.2f}% ({volts:.1f} mV) on {', '.join(nets)}")
+    return (f"Sign-off of run {run} {verdict} that limit, with a worst static drop of {share:.2f}% "
+            f"({volts:.1f} mV) over {' and '.join(f'``{net}``' for net in nets)}.")
+
+
+def integration_figures(arguments):
+    progress(f"reading {arguments.lef}")
+    lines = read_lines(arguments.lef)
+    commit, run = views_origin(arguments.lef, lines)
+    width, height, pins = read_abstract(arguments.lef)
+    progress(f"reading {arguments.tracks}")
+    tracks = read_tracks(arguments.tracks)
+
+    supply = supply_rows(pins, width, height)
+    corners, pitches, count = track_offsets(pins, width, height, tracks, arguments.tracks)
+    drop = ir_result(arguments.report, arguments.database, run)
+
+    # Parts that the notes include one by one
+    origin = f"Run {run}, commit {commit}."
+    body = [".. supply-start", "", origin, ""]
+    body += list_table(["Net", "M9 pins", "Width (um)", "Left edges, R0 and MX (um)", "Left edges, MY and R180 (um)"], supply)
+    body += [".. supply-end", "", ".. ir-start", "", drop, "", ".. ir-end", "", ".. tracks-start", "", origin, ""]
+    body += list_table(["Orientation", f"x modulo {pitches['x']} um", f"y modulo {pitches['y']} um"], corners)
+    body += [f"With these offsets every one of the {count} signal pins of the abstract stands on a track of its",
+             "layer in each orientation.", "", ".. tracks-end"]
+
+    text = [
+        f".. Written by {GENERATOR}",
+        f"   from the abstract {os.path.basename(arguments.lef)} and the sign-off report of commit {commit}, run {run}.",
+        "   Edits here are lost at the next run.",
+        "",
+    ] + body
+    os.makedirs(os.path.dirname(arguments.output) or ".", exist_ok=True)
+    with open(arguments.output + ".new", "w") as stream:
+        stream.write("\n".join(text).rstrip() + "\n")
+    os.replace(arguments.output + ".new", arguments.output)
+    progress(f"wrote {arguments.output} (run {run}, commit {commit})")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the generated tables of the integration notes.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -318,6 +526,13 @@ def main():
     command.add_argument("table")
     command.add_argument("output")
     command.set_defaults(run=views_compare)
+    command = commands.add_parser("integration", help="supply pins, pin tracks and IR drop")
+    command.add_argument("lef")
+    command.add_argument("tracks", help="the platform's make_tracks.tcl")
+    command.add_argument("report", help="report.json of a whole sign-off run")
+    command.add_argument("database", help="the database that the views and the sign-off run read")
+    command.add_argument("output")
+    command.set_defaults(run=integration_figures)
     arguments = parser.parse_args()
     try:
         arguments.run(arguments)
