@@ -11,11 +11,11 @@ meets the port budgets below.
 Figures marked with a run name come from that run's record in ``runs/``.
 The tables of pin spans, clock insertion delay and model comparison are
 written from the hand-off views by ``make doc-figures`` (see Hand-off views),
-and each names the run and commit of its views in the line above it. Other
-figures said to come from the routed database of run signoff_first were
-measured on that database (RTL d115ee9, which has no ``pim_nco_sync`` port
-yet) with the scripts named beside them. They will change with the final
-routed database.
+and each names the run and commit of its views in the line above it. The
+supply pins, the IR drop result and the pin track offsets are written by
+the same target from the abstract and the sign-off report. Until it runs on
+the release build they are the figures of run signoff_first (RTL d115ee9,
+which has no ``pim_nco_sync`` port yet), and they say so.
 
 Outline and pins
 ----------------
@@ -42,21 +42,12 @@ Supply
 
 The block has one supply, ``VDD`` and ``VSS``. Its grid is an M8 and M9
 mesh over M1 and M2 rails and M7 straps, and its pins are the M9 straps
-themselves. They run north to south over the height of the block, 1.6 um
-wide, on a pitch of 10.8 um for each net:
+themselves. They run north to south over the block, on one pitch for each
+net. Left edges are given from the copy's western side:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - M9 pins
-     - Left edges (um from the west, R0)
-   * - ``VDD``
-     - 15
-     - 8.38 + 10.8 k, k = 0 to 14
-   * - ``VSS``
-     - 15
-     - 2.98 + 10.8 k, k = 0 to 14
+.. include:: generated/integration_figures.rst
+   :start-after: .. supply-start
+   :end-before: .. supply-end
 
 M9 is the top routing layer of the kit, so the chip grid joins the block on
 M9 itself. Run the chip's M9 straps of each net over the block exactly on
@@ -70,7 +61,13 @@ IR drop
 
 The block takes 3% of the supply on each rail as its own static drop,
 measured with ideal supplies on its M9 pins and 3 mW on each of its eight
-SRAMs. Sign-off of run signoff_first passed that limit. The chip grid's
+SRAMs.
+
+.. include:: generated/integration_figures.rst
+   :start-after: .. ir-start
+   :end-before: .. ir-end
+
+The chip grid's
 drop from the bumps to the block's pins comes on top of it, so the chip
 grid must keep its own drop at each copy's pins within the chip's limit
 less those 3%.
@@ -263,35 +260,16 @@ x and y, with the chip's tracks at the same offset from a die origin at
 because neither side of the outline is a whole number of pitches. Give the
 lower-left corner of each placed outline these offsets:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Orientation
-     - x modulo 0.048 um
-     - y modulo 0.048 um
-   * - R0
-     - 0
-     - 0
-   * - MY
-     - 0.018
-     - 0
-   * - MX
-     - 0
-     - 0.044
-   * - R180
-     - 0.018
-     - 0.044
+.. include:: generated/integration_figures.rst
+   :start-after: .. tracks-start
+   :end-before: .. tracks-end
 
 ``place_macro`` without ``-exact`` moves a copy to the nearest such
-corner. Placed so at 20 um and 250 um in a trial top with the abstract of
-the routed database of run signoff_first, every one of the 443 signal pins
-of each orientation stood on a track, while with ``-exact`` at the same
-corners none did.
+corner.
 
-In MY and R180 the M9 supply pins move too. ``VDD`` then has its left edges
-at 0.874 + 10.8 k um and ``VSS`` at 6.274 + 10.8 k um from the copy's
-western side, so the chip's M9 straps over a mirrored copy run on a
-different offset from those over an unmirrored one.
+In MY and R180 the M9 supply pins move too, to the left edges given for
+them in section Supply, so the chip's M9 straps over a mirrored copy run on
+a different offset from those over an unmirrored one.
 
 Keep-outs:
 
@@ -349,9 +327,13 @@ folder. The views are written again when the commit or the run changes.
      - Routed clock length per layer, trunk and leaf, for each clock, ending
        with the judgement of trunk wire below M5 (``make clock-report``)
 
-``make doc-figures`` writes the pin spans, the clock insertion delays and the
-model comparison of these notes into ``doc/generated/`` from the views as
-they stand, and never writes the views themselves. Give it the same
+``make doc-figures`` writes the pin spans, the clock insertion delays, the
+model comparison, the supply pins, the pin track offsets and the IR drop
+result of these notes into ``doc/generated/`` from the views as they stand,
+and never writes the views themselves. The last three also read the
+platform's tracks and the report of a whole sign-off run on the views'
+database, so run it after ``signoff run``, as ``make signoff`` does. A
+missing view or report stops it with an error. Give it the same
 ``VIEWS_ODB`` and ``VIEWS_DIR`` as the views. It runs
 ``scripts/check_clock.tcl`` once for each corner, in three sessions of two
 threads that ``-j3`` runs side by side in about 14 minutes, with the
