@@ -575,8 +575,11 @@ padded branches ended up to 90 ps later than those it left alone. After
 the tree is built, the flow takes the latest arrival at SS that no chain
 can lower as its target, and takes one buffer off each chain for every
 25 ps by which the latest arrival of the chain's sinks exceeds it. The
-trim is repeated on the new arrivals, up to three times, because nested
-chains move with the chain above them.
+trim is repeated on the new arrivals until a round removes nothing,
+because nested chains move with the chain above them. The tree of commit
+c0b5632, trimmed in three rounds, left the latest core-clock sinks 35 ps
+above a target of 401.2 ps. Run to the end (five rounds that remove
+buffers), the target is 382.8 ps.
 
 Every net of the tree falls in one of two classes. A trunk net drives only
 tree cells (buffers, inverters and clock gates), and the nets from a pin to
@@ -613,6 +616,14 @@ for trunk nets when M7 is in its range. The clock nets are therefore
 routed in detail in a stage of their own, before the signals, with every
 signal net held out of the router and M6 as the top layer, so that trunk
 nets cannot reach M7 and leaf nets find M2 to M4 free of signal wires.
+The stage has two passes. The trunk pass routes the trunk nets alone,
+with M2 to M4 obstructed everywhere except in a window around each trunk
+pin. A window reaches 0.6 um beyond its pin, 0.4 um inside the 1.0 um
+landing, so that a wire shared by the windows of two pins still lies
+within the landing of one. Without the windows the router ran short M4
+pieces between trunk pins at the same height. The leaf pass then routes
+the leaf nets with the trunk wires in place.
+
 The signal nets are then routed around the clock wires, which the router
 keeps in its first iteration. A clock net is routed again only where it
 takes part in a violation. The clock-layer report is run on the clock

@@ -277,6 +277,24 @@ standard cell area without tap cells.
      - 0
      - 0 (router); drc passes
      - 19,829
+   * - `signoff_sixth <signoff_sixth.rst>`_
+     - 8dbea99
+     - detailed route of the signals after the clock passes (clock layers 53.1, 0.00 and 86.6 um); ECO and sign-off not run
+     - -0.037
+     - -0.200
+     - +0.004
+     - 0
+     - 0 (router)
+     -
+   * - `check_leaf_reach_fault <check_leaf_reach_fault.rst>`_
+     - c0b5632
+     - check
+     -
+     -
+     -
+     -
+     -
+     -
    * - `check_floorplan_fault <check_floorplan_fault.rst>`_
      - a471552
      - check

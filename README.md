@@ -110,10 +110,16 @@ from the final database, and `make -j3 doc-figures` their figures.
 
 The RTL is frozen at commit c3f4727, and the outline with it. Run
 signoff_fourth is the latest whole run. Since then the flow has gained a
-leaf reach budget in the clock tree, padding around clock cells and a
-`clock-route` stage that routes the clock nets in detail ahead of the
-signals, aimed at the open clock layers. No whole run of that flow is
-recorded yet, so the figures above are still run signoff_fourth's. The
+leaf reach budget in the clock tree, padding around clock cells, a
+delay-chain trim that runs to the end and a `clock-route` stage that
+routes the trunk and then the leaf nets in detail ahead of the signals,
+aimed at the open clock layers. Run signoff_sixth (commit 8dbea99,
+`runs/signoff_sixth.rst`) took that flow to the signal route only: 53.1,
+0.00 and 86.6 um on the three clock-layer figures, core clock setup
+-37 ps at 16 endpoints before any ECO, and on the global-route database
+an estimated core clock insertion delay of 428.8 ps and skew of 74.9 ps,
+over their limits. No whole run of that flow is recorded yet, so the
+figures above are still run signoff_fourth's, and release 1.1 is not made. The
 [history of the earlier runs and of release 1.0](runs/history.rst) is kept
 with the run records.
 
