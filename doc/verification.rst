@@ -284,7 +284,10 @@ of the design review table.
        exactly one cycle. The second runs with ``THRESH`` at 0, is started
        by two ``TRIGGER`` writes two fabric cycles apart, and must give one
        solve, the small-diagonal cause, ``IRQ_STATUS.DPD_SINGULAR``, no set
-       on the link and ``DPD_NEWEST`` unchanged.
+       on the link and ``DPD_NEWEST`` unchanged. Last, ``obs_trigger`` is held
+       high with both sets disabled, and ``SOLVE_COUNT`` is read over and over
+       until it passes 256. A capture without a set need not count, but the
+       count must never go down, and no link may offer a word.
      - R5, R9
    * - ``pim_busy``
      - The first capture of the ``converge`` case, PIM set only, with the

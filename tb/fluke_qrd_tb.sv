@@ -2086,6 +2086,7 @@ module fluke_qrd_tb;
     wait_solves(3, 5000.0);
     #1000;
     check_limits();
+    check_solve_count_carry();
   endtask
 
   // BETA and THRESH at their limits, writes collected into the next copy, TRIGGER writes close together and an
@@ -2155,6 +2156,59 @@ module fluke_qrd_tb;
     check_value("IRQ_STATUS.DPD_SINGULAR with THRESH 0", data & IRQ_DPD_SINGULAR, IRQ_DPD_SINGULAR);
     compare_buffer_with_case("DPD_NEWEST after a set singular at THRESH 0", REG_DPD_NEWEST, DPD, 0);
     check_value("DPD sets received after a set singular at THRESH 0", 32'(set_count[DPD]), 32'(sets + 1));
+  endtask
+
+  // SOLVE_COUNT across bit 8, from back-to-back captures with both sets disabled
+  // Such a capture need not count as a solve, so the count may stay where it is, but it must never go down. Each one
+  // takes about 300 ns, so 256 of them cost far less simulation than 256 solves.
+  task automatic check_solve_count_carry();
+    int first;
+    int last;
+    int count;
+    int reads;
+    bit went_down;
+    real start;
+    note("SOLVE_COUNT over back-to-back captures with both sets disabled");
+    for (int link = 0; link < 2; link++) begin
+      link_quiet[link] = 1'b1;
+    end
+    ahb_write(REG_CTRL, CTRL_ARM);
+    wait_config_copied();
+    wait_idle(10000.0);
+    read_field(REG_SOLVE_COUNT, 0, 16, first);
+    last = first;
+    reads = 0;
+    went_down = 1'b0;
+    start = $realtime;
+
+    // Hold obs_trigger high and read the count until it has passed 256
+    trigger_pulses = 1000000000;
+    while (!went_down && last < 260 && $realtime - start < 150000.0) begin
+      read_field(REG_SOLVE_COUNT, 0, 16, count);
+      reads++;
+      if (count < last) begin
+        fail($sformatf("SOLVE_COUNT went down from %0d to %0d with no core reset", last, count));
+        went_down = 1'b1;
+      end else if (count / 64 != last / 64) begin
+        note($sformatf("SOLVE_COUNT %0d", count));
+      end
+      last = count;
+    end
+    trigger_pulses = 0;
+    wait_idle(10000.0);
+
+    // Check the count once more with the solver idle
+    read_field(REG_SOLVE_COUNT, 0, 16, count);
+    if (count < last) begin
+      fail($sformatf("SOLVE_COUNT went down from %0d to %0d after obs_trigger fell", last, count));
+    end else if (went_down) begin
+      return;
+    end else if (count >= 256) begin
+      $display("  check SOLVE_COUNT rose from %0d to %0d without going down, over %0d reads, ok", first, count, reads);
+    end else begin
+      note($sformatf("SOLVE_COUNT went from %0d to %0d, so captures without a set were not counted and bit 8 was not reached",
+                     first, count));
+    end
   endtask
 
   // Write bits to IRQ_STATUS in every fab cycle until sets have been received on link and irq is low, and 100 cycles more
@@ -3094,7 +3148,7 @@ module fluke_qrd_tb;
       "core_reset": return 200000.0;
       "smp_reset": return 150000.0;
       "fab_reset": return 150000.0;
-      "registers_triggers": return 200000.0;
+      "registers_triggers": return 350000.0;
       "pim_busy": return 200000.0;
       "core_reset_pim": return 150000.0;
       "smp_reset_pim": return 150000.0;
