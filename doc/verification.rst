@@ -102,7 +102,7 @@ edge after a falling edge at which valid and ready are both high.
        transfer that has no response after 300 fabric cycles.
    * - Watchdog
      - Ends a run with ``BENCH FAIL`` once the simulated time passes the
-       limit of its test (60 us to 250 us), counted from the start of that
+       limit of its test (60 us to 350 us), counted from the start of that
        test.
    * - Reset edge watch (``tb/reset_edge_tb.sv`` only)
      - Watches the 15 synchronized resets listed under Reset edges and
@@ -440,11 +440,12 @@ Results
 -------
 
 All twelve runs of ``design.json`` pass on the RTL of this checkout with
-Verilator 5.046, and so does ``reset_sync_edge`` under ``reset_edge_tb``.
-The twelve runs simulate 39 us to 259 us each, 1,478 us together, and took
-17.6 s of simulation together in the sign-off bench check. Run one after
-another by hand on a loaded machine they took 25.6 s, of which the two runs
-of the second review's tests took 4.5 s and 4.0 s.
+Verilator 5.046 (sign-off bench check on the bench of commit 0457f81, 17 of
+17 items). The twelve runs simulated 40 us to 260 us each, 1,559 us
+together, and took 11.9 s of wall time together. The longest run, that of
+``pim_busy``, ``core_reset_pim`` and ``smp_reset_pim``, took 1.9 s, and
+``registers_triggers`` took 1.4 s for 182 us. Before the ``SOLVE_COUNT``
+part was added, the runs simulated 1,478 us together.
 
 .. list-table::
    :header-rows: 1
@@ -613,9 +614,10 @@ zeros.
 Mutant check
 ------------
 
-The sign-off mutant check was run on this checkout with the default draw
-and with ``--seed 2``. Its figures with the earlier bench are given for
-comparison.
+The sign-off mutant check was run with the default draw and with
+``--seed 2``. The last row is the bench of this checkout, and the figures
+of the earlier benches are given for comparison. You can run the check
+alone with ``signoff run signoff/fluke_qrd.toml --only mutants``.
 
 .. list-table::
    :header-rows: 1
@@ -632,9 +634,14 @@ comparison.
    * - Seed 2
      - 28
      - 17
-   * - Default, with the second review's RTL and tests
+   * - Default, with the second review's RTL and tests (bench of commit
+       55812ca)
      - 28
      - 14
+   * - Default, with the ``SOLVE_COUNT`` part of ``registers_triggers``
+       (bench of commit 0457f81)
+     - 28
+     - 15
 
 With the second review's RTL and the bench before its tests, the default
 draw gave 13 control mutants. The tests added two catches: the scan-mode
@@ -642,28 +649,69 @@ part of ``reset_link`` catches a reset synchronizer of the PIM link FIFO
 that never resets in scan mode, and the last part of ``nco_sync`` catches an
 NCO restart that never reaches the core.
 
+Bit 8 of ``SOLVE_COUNT`` stuck at 0 at the input of its increment
+survived the default draw on the bench of commit 55812ca. The last part of
+``registers_triggers`` now catches it. On a copy of the RTL with that
+fault, the count read 256 and then 1, and the run failed with
+``SOLVE_COUNT went down from 256 to 1``. The part reaches bit 8 only
+because this RTL counts a capture with both sets disabled as a solve. A
+design that did not count them would still pass, since the interface
+specification leaves it open, and the part would then say nothing about
+bit 8. 256 solves of one set would take about 5 ms of simulated time,
+which does not fit the bench's time budget.
+
+On the bench of commit 0457f81 the default draw leaves seven survivors:
+two over all modules (the held ``x_limit`` of processor 0 and the
+``trig_req`` clear condition) and five in control logic (the ``scan_mode``
+hold-off of the PIM SRAM of processor 0, the core read address,
+``since_entry``, ``smp_cfg_loaded`` and the core ready wait). They are
+described below with the survivors of the other draws. The check took
+592 s with three cores.
+
 These survivors of the draws are left, and no test at the ports can
 catch them:
 
-- The ``trig_req`` handshake with its clear condition inverted gives a
-  request of one fabric cycle, which the sample clock still sees at its
-  stated frequency. Two ``TRIGGER`` writes close together then give the
-  same count as before.
-- The ``scan_mode`` hold-off of the PIM SRAM of processor 0. That processor
-  holds no word of the u column, so with every other write held off the
-  solve is zero either way. Any other outcome would need R values that only
-  the reference model knows, and the model has no hold-off.
-- The held value of the saturation flag of processor 0, which is read only
-  in the cycle after it is written, and the address of a core read taken
-  again in its later steps, while the address cannot change.
+- The clear condition of the ``trig_req`` handshake inverted. The request
+  then lasts one fabric cycle (3.333 ns), which is longer than a sample
+  period, so the synchronizer still takes it and the sample side makes
+  exactly one trigger of it. The next request still waits until the
+  acknowledge has fallen. The handshake only ends sooner, so two
+  ``TRIGGER`` writes close together are merged less often, which the
+  interface specification allows, and refused triggers are counted as
+  before.
+- The ``scan_mode`` hold-off of the PIM SRAM of processor 0, which holds
+  no word of the u column. From cleared R, the capture in scan mode of the
+  ``core_reset`` run leaves u at zero, so every coefficient is zero
+  whatever processor 0 writes. Any other capture, forgetting pass or clear
+  pass in scan mode that lets processor 0 write a changed word also
+  changes the diagonals, because they are registers and are not held off.
+  Even rows with zero basis terms move most diagonals, since the boundary
+  formula with x = 0 leaves only about 3% of the 23-bit values as they
+  are. The design then holds R and u of one state and diagonals of
+  another, which the reference model cannot produce, so there are no
+  expected words for a later capture that would show the write.
+- The held value of the saturation flag of processor 0 (``x_limit``)
+  forced to 1. Back-substitution reads the flag only with a product
+  result, eight cycles after the product's issue, which is the cycle right
+  after the processor has written the flag. No R write-back shares the
+  processor in the solve phase, so no product is delayed and the held
+  value is never read.
+- The address of a core read loaded again in the later steps of its
+  handshake. The fabric side holds the address from the address phase
+  until the acknowledge, and the slave keeps ``ahb_hreadyout`` low until
+  then, so no other address phase is taken and the address cannot change.
 - The value that the sequencer's ``since_entry`` takes at the start of the
-  rows. The next row entry overwrites it, so it could show only in a
-  capture without rows, as up to 323 core cycles more before the solver is
-  idle, and the specification gives no time for such a capture.
-- Bit 8 of ``SOLVE_COUNT``, which needs 256 solves.
+  rows. It only decides when the last row has drained, and the next row
+  entry sets it to 0 again. Every enabled set gives 125 rows, and the
+  second row is ready within 63 cycles of the first, so a start value that
+  is too large (64 in place of 0 in the default draw) is always
+  overwritten. One that is too small could show only in a capture without
+  rows, as up to 323 core cycles more before the solver is idle, and the
+  specification gives no time for such a capture.
 - The eight core cycles that the core ready flag waits after the clear
-  pass, in two forms. The specification asks only that accesses get ERROR
-  until the flag reaches the fabric clock.
+  pass, in two forms. With the wait cut to one cycle the flag still rises
+  only after the clear pass, and the interface specification asks only
+  that accesses get ERROR until the flag reaches the fabric clock.
 - The reset of the diagonal registers and the reset value of the core copy
   of ``NCO_FREQ``. The clear pass rewrites every diagonal, and the copy of
   the configuration lands during the clear pass, before any capture can
@@ -674,8 +722,13 @@ catch them:
   set of zeros holds triggers off until the canceller takes its word 15,
   which is at least 40 sample cycles after the release. The sample copy
   needs only a few fabric cycles after the release, so it lands before
-  that. ``obs_trigger`` is ignored until then as well, because the copy of
-  ``CTRL.ARM`` returns to 0 in the reset.
+  that. The flag of the copies that follow a reset, which a capture also
+  needs, rises within three fabric edges of the assertion and falls only
+  once the sample copy has been acknowledged. Its synchronizer in the
+  sample clock reads 0 for two cycles after the release, but so does that
+  of the core's idle flag, which has the same reset. ``obs_trigger`` is
+  ignored until then as well, because the copy of ``CTRL.ARM`` returns to
+  0 in the reset.
 
 One more survivor needs a case: the start of the sine and cosine generator
 for the next PIM sample. Every case has a zero NCO phase, so a stale phasor
