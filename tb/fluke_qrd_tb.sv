@@ -1572,6 +1572,110 @@ module fluke_qrd_tb;
     compare_zero_set(PIM, 1);
     ahb_read(REG_STATUS, data);
     check_value("STATUS causes after the solve with SRAM writes held off", data & 32'h770, 32'h0);
+    check_scan_repeat();
+  endtask
+
+  // Samples of the scan-mode repeat: small basis terms, with terms 1 and 3 close to 16 times terms 0 and 2
+  // The diagonals stay below 2**13, while the R words of the odd columns pass 2**15. A linear congruential generator
+  // gives the values, because $urandom is reseeded in gate-level runs.
+  task automatic make_scan_samples(input int slot, input bit zero_basis);
+    longint state;
+    int value [0:9];
+    logic [15:0] basis [0:7];
+    logic [15:0] residual [0:1];
+    state = 1;
+    for (int n = 0; n < 128; n++) begin
+      for (int i = 0; i < 10; i++) begin
+        state = (state * 1103515245 + 12345) & 64'h7FFF_FFFF;
+        value[i] = int'((state >> 16) % 128) - 64;
+      end
+
+      // Terms 0 and 2, then 1 and 3, I before Q
+      basis[0] = 16'(value[0]);
+      basis[1] = 16'(value[1]);
+      basis[4] = 16'(value[2]);
+      basis[5] = 16'(value[3]);
+      basis[2] = 16'(16 * value[0] + (value[4] >>> 2));
+      basis[3] = 16'(16 * value[1] + (value[5] >>> 2));
+      basis[6] = 16'(16 * value[2] + (value[6] >>> 2));
+      basis[7] = 16'(16 * value[3] + (value[7] >>> 2));
+      residual[0] = 16'(value[0] - value[3] + (value[8] >>> 3));
+      residual[1] = 16'(value[1] + value[2] + (value[9] >>> 3));
+      if (zero_basis) begin
+        for (int i = 0; i < 8; i++) begin
+          basis[i] = '0;
+        end
+      end
+      samples[slot * 128 + n] = {residual[1], residual[0], 64'h0,
+                                 basis[7], basis[6], basis[5], basis[4], basis[3], basis[2], basis[1], basis[0]};
+    end
+  endtask
+
+  // With the SRAM writes held off and zero basis terms, a capture must repeat the set of the capture before.
+  // Every boundary cell then sees x = 0, so s = 0 and every entry below the diagonal stays zero. A diagonal below
+  // 2**13 comes out of the boundary formula with x = 0 unchanged, so neither R, u nor the diagonals change. A write
+  // that got through would scale an R word by c, which is not exactly 1.0 for about 40% of such diagonals.
+  task automatic check_scan_repeat();
+    logic [31:0] data;
+    int sets;
+    int changed;
+    int wrong;
+    note("scan-mode repeat of a capture of zero basis terms");
+    link_quiet[DPD] = 1'b1;
+    configure(CTRL_ARM | CTRL_PIM_EN, 32'h1_0000, 32'h0, 32'd31);
+    pulse_core_reset();
+    make_scan_samples(2, 1'b0);
+    make_scan_samples(3, 1'b1);
+    sets = set_count[PIM];
+
+    // From cleared R, then zero basis terms, which also go into the capture SRAMs
+    trigger_capture(2);
+    wait_sets(PIM, sets + 1, 45000.0);
+    wait_solves(1, 5000.0);
+    wait_idle(10000.0);
+    trigger_capture(3);
+    wait_sets(PIM, sets + 2, 45000.0);
+    wait_solves(2, 5000.0);
+    wait_idle(10000.0);
+
+    // The capture SRAMs keep the zero basis terms as well
+    @(negedge smp_clk);
+    scan_mode = 1'b1;
+    note("scan_mode raised for the repeat");
+    trigger_capture(3);
+    wait_sets(PIM, sets + 3, 45000.0);
+    wait_solves(3, 5000.0);
+    scan_mode = 1'b0;
+    note("scan_mode lowered");
+
+    ahb_read(REG_STATUS, data);
+    check_value("STATUS PIM cause of the three captures for the repeat", data & 32'h700, 32'h0);
+
+    // The scaling by c must show in the set, or the repeat proves nothing
+    changed = 0;
+    for (int i = 0; i < set_words; i++) begin
+      if (received[PIM][sets + 1][i] !== received[PIM][sets][i]) begin
+        changed++;
+      end
+    end
+    if (changed == 0) begin
+      fail("PIM set of the capture of zero basis terms equals the set before it");
+    end else begin
+      $display("  check PIM set of the capture of zero basis terms: %0d words differ from the set before, ok", changed);
+    end
+
+    // Compare the repeat word for word
+    wrong = 0;
+    for (int i = 0; i < set_words; i++) begin
+      if (received[PIM][sets + 2][i] !== received[PIM][sets + 1][i]) begin
+        wrong++;
+        fail($sformatf("PIM word %0d of the capture in scan mode is 0x%09h, the capture before gave 0x%09h", i,
+                       received[PIM][sets + 2][i], received[PIM][sets + 1][i]));
+      end
+    end
+    if (wrong == 0) begin
+      $display("  check PIM set of the capture in scan mode: the 16 words of the capture before, ok");
+    end
   endtask
 
   task automatic compare_zero_set(input int link, input int set);
@@ -3145,7 +3249,7 @@ module fluke_qrd_tb;
       "config_race": return 150000.0;
       "singular": return 250000.0;
       "phase": return 200000.0;
-      "core_reset": return 200000.0;
+      "core_reset": return 300000.0;
       "smp_reset": return 150000.0;
       "fab_reset": return 150000.0;
       "registers_triggers": return 350000.0;
