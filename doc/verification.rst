@@ -233,10 +233,14 @@ of the design review table.
        presents zero samples with ``scan_mode`` high until 136 sample
        cycles after its trigger. Both of its sets must match the case,
        because the capture SRAMs keep the samples of the capture before.
-       Last, a whole capture and solve from cleared R runs with
+       Then a whole capture and solve from cleared R runs with
        ``scan_mode`` high and ``THRESH`` at 31. Every R word and the u
        column then stay zero, so both links must receive 16 words of zero
-       with cause 0.
+       with cause 0. Last, with ``BETA`` at 1.0 (0x10000), ``THRESH`` at 31
+       and the PIM set only, a capture of small basis terms from cleared R
+       is followed by a capture of zero basis terms and then by one more in
+       scan mode. Its set must equal the set before it word for word (see
+       Scan-mode repeat).
      - R6, R9
    * - ``smp_reset``
      - A sample reset while a capture runs, with the actuator link stalled
@@ -407,6 +411,37 @@ and the samples are not among them. The whole-capture check relies on the
 specification's placement of R and u in the R SRAMs, with the diagonals in
 registers.
 
+Scan-mode repeat
+----------------
+
+The last part of ``core_reset`` needs a set whose words depend on R words
+that processor 0 holds, with an expected result that needs no reference
+model. The bench makes the samples itself with a linear congruential
+generator. Basis terms 0 and 2 are random in -64 to 63, terms 1 and 3 are
+16 times them plus a value in -16 to 15, and the residual is term 0 plus j
+times term 2, with a little noise. In the reference model the diagonals
+then lie between 554 and 2,355, and the R words next to the diagonal in the
+odd columns, which processor 0 holds, are above 2**15.
+
+The second capture has zero basis terms, so every boundary cell sees
+x = 0 and gives s = 0, and every entry that an internal cell passes down
+stays zero. The boundary formula with x = 0 returns every diagonal below
+2**13 unchanged, while c is not exactly 1.0 for about 40% of them. This was
+found by evaluating the formula for every 23-bit value, and 8,192 is the
+first value that it changes. The second capture therefore
+scales R and u by c and leaves the diagonals as they are. The third capture
+uses the same samples, because the capture SRAMs keep them in scan mode,
+and ``BETA`` 1.0 leaves every word as it is. With every SRAM write held
+off, its solve sees the state of the second capture again and must give
+the same set. A write of processor 0 that got through would scale its R
+words by c once more.
+
+The same samples were run through the reference model's functions for 20
+seeds of the generator, with the writes of processor 0 let through in the
+third capture. Every seed kept the diagonals below 2**13 and gave good sets,
+and every seed changed some words of the third set (11 of 16 for the seed
+that the bench uses).
+
 Reset edges
 -----------
 
@@ -440,12 +475,15 @@ Results
 -------
 
 All twelve runs of ``design.json`` pass on the RTL of this checkout with
-Verilator 5.046 (sign-off bench check on the bench of commit 0457f81, 17 of
-17 items). The twelve runs simulated 40 us to 260 us each, 1,559 us
-together, and took 11.9 s of wall time together. The longest run, that of
-``pim_busy``, ``core_reset_pim`` and ``smp_reset_pim``, took 1.9 s, and
-``registers_triggers`` took 1.4 s for 182 us. Before the ``SOLVE_COUNT``
-part was added, the runs simulated 1,478 us together.
+Verilator 5.046 (sign-off bench check on the bench of commit 6b6d0d2, 17 of
+17 items). The twelve runs simulated 40 us to 260 us each, 1,623 us
+together, and took 14.4 s of wall time together on a loaded machine. The
+longest run, that of ``pim_busy``, ``core_reset_pim`` and
+``smp_reset_pim``, took 2.1 s, ``core_reset`` took 1.6 s for 217 us and
+``registers_triggers`` 1.5 s for 182 us. Before the ``SOLVE_COUNT`` part
+and the scan-mode repeat were added, the runs simulated 1,478 us together.
+``reset_sync_edge`` under ``reset_edge_tb`` passes on the same bench, built
+with the commands of ``scripts/reset_edge.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -522,6 +560,9 @@ seen to fail on a copy of the RTL with one fault of the kind it targets.
    * - ``scan_mode`` does not hold the PIM SRAM of processor 1 off
      - ``core_reset``
      - PIM words not zero after the solve with writes held off
+   * - ``scan_mode`` does not hold the PIM SRAM of processor 0 off
+     - ``core_reset``
+     - PIM word 0 of the capture in scan mode differs from the set before
    * - Link FIFO write half never reports its reset
      - ``converge``
      - No set sent again after the sample reset
@@ -642,6 +683,10 @@ alone with ``signoff run signoff/fluke_qrd.toml --only mutants``.
        (bench of commit 0457f81)
      - 28
      - 15
+   * - Default, with the scan-mode repeat of ``core_reset`` as well
+       (bench of commit 6b6d0d2)
+     - 28
+     - 16
 
 With the second review's RTL and the bench before its tests, the default
 draw gave 13 control mutants. The tests added two catches: the scan-mode
@@ -660,13 +705,20 @@ specification leaves it open, and the part would then say nothing about
 bit 8. 256 solves of one set would take about 5 ms of simulated time,
 which does not fit the bench's time budget.
 
-On the bench of commit 0457f81 the default draw leaves seven survivors:
-two over all modules (the held ``x_limit`` of processor 0 and the
-``trig_req`` clear condition) and five in control logic (the ``scan_mode``
-hold-off of the PIM SRAM of processor 0, the core read address,
+The ``scan_mode`` hold-off of the PIM SRAM of processor 0, stuck open,
+survived the default draw on the benches of commits 55812ca and 0457f81.
+Processor 0 holds no word of the u column, so the capture in scan mode from
+cleared R gives zero coefficients whatever it writes. The scan-mode repeat
+at the end of ``core_reset`` now catches it. On a copy of the RTL in which
+only that SRAM ignored ``scan_mode``, 11 of the 16 words of the repeated set
+differed from the set before, as the reference model gives for that fault.
+
+On the bench of commit 6b6d0d2 the default draw leaves six survivors: two
+over all modules (the held ``x_limit`` of processor 0 and the ``trig_req``
+clear condition) and four in control logic (the core read address,
 ``since_entry``, ``smp_cfg_loaded`` and the core ready wait). They are
 described below with the survivors of the other draws. The check took
-592 s with three cores.
+515 s with three cores.
 
 These survivors of the draws are left, and no test at the ports can
 catch them:
@@ -679,21 +731,10 @@ catch them:
   ``TRIGGER`` writes close together are merged less often, which the
   interface specification allows, and refused triggers are counted as
   before.
-- The ``scan_mode`` hold-off of the PIM SRAM of processor 0, which holds
-  no word of the u column. From cleared R, the capture in scan mode of the
-  ``core_reset`` run leaves u at zero, so every coefficient is zero
-  whatever processor 0 writes. Any other capture, forgetting pass or clear
-  pass in scan mode that lets processor 0 write a changed word also
-  changes the diagonals, because they are registers and are not held off.
-  Even rows with zero basis terms move most diagonals, since the boundary
-  formula with x = 0 leaves only about 3% of the 23-bit values as they
-  are. The design then holds R and u of one state and diagonals of
-  another, which the reference model cannot produce, so there are no
-  expected words for a later capture that would show the write.
 - The held value of the saturation flag of processor 0 (``x_limit``)
   forced to 1. Back-substitution reads the flag only with a product
-  result, eight cycles after the product's issue, which is the cycle right
-  after the processor has written the flag. No R write-back shares the
+  result, eight cycles after it sends the product, which is the cycle
+  right after the processor has written the flag. No R write-back shares the
   processor in the solve phase, so no product is delayed and the held
   value is never read.
 - The address of a core read loaded again in the later steps of its
