@@ -337,6 +337,11 @@ proc list_fraction {values fraction} {
   return [lindex $values $index]
 }
 
+# Whether a value is a finite number
+proc finite_number {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e30}]
+}
+
 # Measure each pad cell's delay on the flow's own hold pads
 # Each candidate master is swapped onto up to 100 flow pads that drive one
 # pin, the arrivals at A and Y are read, and the pads are swapped back.
@@ -378,8 +383,9 @@ proc pad_cell_delays {masters} {
           lappend values [get_property $input arrival_${kind}_$edge] [get_property $output arrival_${kind}_$edge]
         }
         lassign $values in_max out_max in_min out_min
-        if {[string is double -strict $in_max] && [string is double -strict $out_max]
-            && [string is double -strict $in_min] && [string is double -strict $out_min]} {
+        # A pin that no clock reaches reads an infinite arrival, and the
+        # difference of two is not a number
+        if {[llength [lmap value $values {expr {[finite_number $value] ? $value : [continue]}}]] == 4} {
           lappend late [expr {$out_max - $in_max}]
           lappend early [expr {$out_min - $in_min}]
         }
