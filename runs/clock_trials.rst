@@ -579,3 +579,77 @@ pins, and the length that the router takes there, 2 to 4 um where it
 passes a crowded pin, is more than the 1 um landing allowance of the
 specification. The trunk's leftovers can therefore close only with a route of
 the trunk pins that keeps each landing to a via stack.
+
+Trunk windows that join
+-----------------------
+
+The trunk pass of the flow (commit 8dbea99 and later) obstructs M2 to M4
+everywhere except in a window 0.6 um around each trunk pin. Run
+signoff_sixth and the clean run of commit 55812ca both left 50.6 um of
+trunk wire below M5 after the clock passes. The largest piece lies on the
+root net of one operand entry's write clock in the sequencer::
+
+  clknet_0_u_solver/u_sequencer/g_operand[1].g_entry[3].write_clk
+    driver clkbuf_0_...write_clk Y at (127.86, 101.82)
+    M3 128.17, 101.67 to 105.43   3.74 um, then up to M5
+
+The net's 12 loads lie 6 to 28 um from the driver, so the M3 run joins no
+two of its own pins. It leaves the driver's window and runs on through the
+windows of neighbouring trunk pins of other nets, which the obstruction
+leaves open since it is the same for every net. Where the M5 track over a
+pin is taken, the router therefore still finds a low-metal corridor. The
+cause is the shared window, not the trunk pass as such. A fix must keep
+each net out of the other nets' windows, for example by an obstructed gap
+between windows of different nets, or by routing the trunk in groups
+whose windows do not touch.
+
+``trunk_shapes.tcl`` printed these pins and shapes from the clean run's
+``clock_routed.odb``.
+
+Signal route with the clock wires fixed
+---------------------------------------
+
+The signal route of the flow lets the detailed router rip up a clock net
+where it takes part in a violation, so run signoff_sixth's leaf nets
+gained 86.6 um on M5 and M6 after the clock passes had left none. The
+router takes a net as fixed, and neither rips it up nor reroutes it, when
+the first path of its wire has the type FIXED. ``wire_type.tcl`` encodes a
+net's wire again with every path of a given type, and
+``fixed_clock_route.tcl`` marks every routed clock net FIXED, runs the
+flow's signal route, and gives the wires back as ROUTED. It runs from a
+checkout whose ``build/flow`` holds a copy of ``clock_routed.odb``, with
+``openroad -no_init -threads 3 -exit``. On the 2,228
+clock nets of the clean run's ``clock_routed.odb`` the encoding changed
+only the type bit (0x20) of the path opcodes, with every opcode and datum
+otherwise equal.
+
+The trial ran at three threads beside two flow runs. Its violation counts
+by iteration, against the flow's signal route on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 8
+   * - Flow (clock nets free)
+     - 37,183
+     - 6,225
+     - 4,475
+     - 181
+     - 12, 6, 3, 3, 0
+   * - Clock wires fixed
+     - 37,183
+     - 6,225
+     - 4,475
+     - 686
+     - not run
+
+The router honours the flag, since the counts part at iteration 3, where
+the flow first moves clock nets. The trial was stopped in iteration 4,
+after 95 minutes, because the machine ran short of memory with two flow
+runs beside it. Whether the fixed clock wires let the signals route clean,
+and the clock-layer figures after it, were therefore not measured.
