@@ -382,31 +382,28 @@ top as asynchronous, against the bound in Port budgets.
 Open items
 ----------
 
-Sign-off passes (run signoff_fourth: ``SIGNOFF PASS fluke_qrd: 28
-passed``), and one of the project's own checks fails: the clock-layer
-report. The views and the figures in ``doc/generated/`` come from the
-database of that run (flow at commit 4cfab8e, sign-off at commit b0a7439),
-the last whole run of ``make signoff``; release 1.0 (run release_1_0) is
-the last release, and its figures are given in brackets.
-``signoff/pending`` lists the open item with its figure. What the figures
-mean for you at the chip top:
+Run signoff_seventh (commit 558e9c7) is the last whole run of
+``make signoff``, and the views and the figures in ``doc/generated/`` come
+from its database. Its sign-off fails on data slew (``SIGNOFF FAIL
+fluke_qrd: 27 passed; failed: electrical``), and the project's clock check
+and clock-layer report fail too. Run signoff_fourth (commit b0a7439) is
+the last run that passed sign-off, and its figures are given in brackets.
+``signoff/pending`` lists the open items with their figures. What the
+figures mean for you at the chip top:
 
-- Setup is met in both modes at SS, TT and FF, with 1.1 ps left at SS
-  inside rotate processor 1 (-1.2 ps at one endpoint). Port paths keep
-  their budgets.
-- No pin is over the 80 ps transition limit at any corner (272 at SS).
-  The output ports' buffers sit at their pins.
-- Hold inside the block is met at every corner with at least 8.5 ps at
-  FF (0.4 ps), which keeps the 6 ps that flat chip timing takes.
-- The core clock's insertion delay at SS is 399.8 ps, 0.2 ps inside the
-  400 ps target, and its skew 50.0 ps (408.7 and 83.6 ps). Balance the
-  chip tree against the insertion delays in the table of section Clocks.
-- ``make clock-report`` finds 70.4 um of trunk wire below M5 beyond the
-  via landings, 10.3 um of trunk above M6 and 195.8 um of leaf wire above
-  M4, so the report fails. The trunk lies on M5 and M6 apart from pieces
-  of a few um at its pins; the leaf wire above M4 is mostly on three
-  back-substitution leaf nets and one sample-clock leaf net.
-- The block's own IR drop figure is given as the 3% limit that sign-off
-  passed, not as a measured value.
+- Setup is met in both modes at SS, TT and FF, with 3.0 ps left at SS in
+  func (1.1 ps). Port paths keep their budgets.
+- 218 pins are over the 80 ps transition limit at SS and 173 at TT and
+  FF (none). Every one is the input of a clock tree buffer on one of 18
+  nets, up to 178 ps, and no port is among them.
+- Hold inside the block is met at every corner, with 0.9 ps at FF (8.5
+  ps). That is less than the 6 ps that flat chip timing takes.
+- The core clock's insertion delay at SS is 415.2 ps and its skew 75.1 ps
+  (399.8 and 50.0 ps), against 400 and 55.5 ps. Balance the chip tree
+  against the insertion delays in the table of section Clocks.
+- ``make clock-report`` finds 86.6 um of trunk wire below M5 beyond the
+  via landings, 12.0 um of trunk above M6 and 96.8 um of leaf wire above
+  M4 (70.4, 10.3 and 195.8 um), so the report fails.
+- The block's own static IR drop is 1.77% (12.4 mV), within the 3% limit.
 - Figures of paths that start or end at an SRAM rest on the SRAM's
   typical-only view, derated for SS and FF, and are estimates.

@@ -1,10 +1,10 @@
-.. Figures of run signoff_first (RTL d115ee9), typed in from the integration notes in the
-   form that make doc-figures (scripts/doc_figures.py) writes. make doc-figures on the release
-   build writes this file again from the abstract and the sign-off report.
+.. Written by make doc-figures (scripts/doc_figures.py)
+   from the abstract fluke_qrd.lef and the sign-off report of commit 558e9c7, run 558e9c7.
+   Edits here are lost at the next run.
 
 .. supply-start
 
-Run signoff_first, routed database of RTL d115ee9, typed in before ``make doc-figures`` wrote this table.
+Run 558e9c7, commit 558e9c7.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +29,13 @@ Run signoff_first, routed database of RTL d115ee9, typed in before ``make doc-fi
 
 .. ir-start
 
-Sign-off of run signoff_first passed that limit. No measured drop is given here until ``make doc-figures`` runs on the release build.
+Sign-off of run 558e9c7 passed that limit, with a worst static drop of 1.77% (12.4 mV) over ``VDD`` and ``VSS``.
 
 .. ir-end
 
 .. tracks-start
 
-Run signoff_first, routed database of RTL d115ee9, typed in before ``make doc-figures`` wrote this table.
+Run 558e9c7, commit 558e9c7.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +56,7 @@ Run signoff_first, routed database of RTL d115ee9, typed in before ``make doc-fi
      - 0.018
      - 0.044
 
-Placed so at 20 um and 250 um in a trial top with the abstract of run signoff_first, every one of
-the 443 signal pins of each orientation stood on a track, while with ``-exact`` at the same corners
-none did.
+With these offsets every one of the 444 signal pins of the abstract stands on a track of its
+layer in each orientation.
 
 .. tracks-end

@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from the abstract fluke_qrd.lef of commit b0a7439, run signoff_fourth.
+   from the abstract fluke_qrd.lef of commit 558e9c7, run 558e9c7.
    Edits here are lost at the next run.
 
-Run signoff_fourth, commit b0a7439.
+Run 558e9c7, commit 558e9c7.
 
 .. list-table::
    :header-rows: 1
