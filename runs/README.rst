@@ -4,8 +4,8 @@ Runs
 This folder keeps the table of flow runs and a short record of each run
 that decided something. The `history of the block <history.rst>`_ keeps the
 narrative of the whole runs and of release 1.0, with their old results. ``signoff.csv`` is written by ``signoff run
---record``, last by run signoff_fourth; run signoff_fifth's record was
-not taken into it, since main keeps run signoff_fourth's flow. A run is
+--record``, last by run signoff_seventh, the latest whole run of main's
+flow. A run is
 named after its record. Slack is setup
 slack of the core clock at the slow corner in func mode, with the
 long-life grade's derates and the clock uncertainties, on wires estimated
@@ -286,6 +286,15 @@ standard cell area without tap cells.
      - 0
      - 0 (router)
      -
+   * - `signoff_seventh <signoff_seventh.rst>`_
+     - 55812ca, ECO and sign-off 558e9c7
+     - sign-off: SIGNOFF FAIL on data slew (218 pins at SS); core clock insertion 415.2 ps, skew 75.1 ps; clock layers 86.6, 12.0 and 96.8 um
+     - +0.003
+     - 0
+     - +0.001
+     - 0
+     - 0 (router), drc pass
+     - 19,869
    * - `check_leaf_reach_fault <check_leaf_reach_fault.rst>`_
      - c0b5632
      - check
