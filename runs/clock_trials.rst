@@ -653,3 +653,42 @@ the flow first moves clock nets. The trial was stopped in iteration 4,
 after 95 minutes, because the machine ran short of memory with two flow
 runs beside it. Whether the fixed clock wires let the signals route clean,
 and the clock-layer figures after it, were therefore not measured.
+
+Gated root nets split after the leaf split
+------------------------------------------
+
+Run signoff_seventh failed the data slew limit on the inputs of clock tree
+buffers, up to 178 ps, because the leaf split hangs copies of the leaf
+drivers on the gated root nets. ``root_split_trial.tcl`` reads that run's
+``cts_tree.odb`` (commit 55812ca), estimates the clock wires on M5, and
+lists every clock net with a tree or sink input over 50 ps at SS. It then
+gives each slow net with more than five loads one ``BUFx24_ASAP7_75t_SL``
+for each group of its loads within 28 um (twice the leaf reach budget) of
+the group's middle, and reads the nets again. The buffers are not
+legalized. It ran in 5 minutes at four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage database
+     - Clock nets with an input over 50 ps
+     - Worst input slew (ps)
+     - Core clock sinks, earliest to latest (ps)
+   * - As built
+     - 67
+     - 147.8 (``g_rotate[1]`` swap clock root)
+     - 353.9 to 428.4
+   * - 179 buffers added
+     - 10
+     - 150.6 (a sample clock net)
+     - 373.2 to 440.4
+
+The extra level mends the gated roots (every ``g_work`` write-clock root
+falls to 51 ps or less), but it delays the latest core clock sink by 12 ps
+and the earliest by 19 ps. The tree stage's estimate already reads 28 ps
+over the 400 ps limit, against 415.2 ps after routing, so a level added
+everywhere cannot be afforded. The trial also buffered whole leaf nets
+(``gclk_regs`` leaves of 25 and 26 sinks in one group) that need no level.
+A fix should split only the roots that the leaf split loads, and take the
+level back from the delay chains that the trim sets, or give each group a
+copy of the root buffer on the gate's output so that no level is added.
