@@ -104,10 +104,17 @@ $(FLOW)/placed.odb: $(FLOW)/scan.odb $(BUILD)/grade/grade.sdc $(STAMPS)/place.sh
 	@if grep -E '^\[WARNING STA-[0-9]+\].*(not found|matches nothing)' $(LOGS)/place.log; then \
 		echo "A constraint matches nothing"; rm -f $@; exit 1; fi
 
-# Clock tree
+# Clock tree, and its leaf reach report
+# The tree is reported against the leaf reach budget but not stopped on
+# it: the tree built to the budget (run signoff_seventh) failed data slew
+# on its gated roots and the core clock's insertion delay, so the flow
+# builds the tree of run signoff_fourth. See runs/clock_trials.rst.
 cts-tree: $(FLOW)/cts_tree.odb
 $(FLOW)/cts_tree.odb: $(FLOW)/placed.odb $(BUILD)/grade/grade.sdc $(STAMPS)/cts_tree.sha256
 	$(call run_logged,cts_tree,$(OPENROAD) flow/cts.tcl)
+	@ODB=$@ $(OPENROAD) scripts/check_leaf_reach.tcl > $(LOGS)/leaf_reach.log 2>&1; \
+		grep -E '^(PASS|FAIL) ' $(LOGS)/leaf_reach.log | sed 's/^/  leaf reach: /' \
+		|| echo "  leaf reach: FAIL no result, see $(LOGS)/leaf_reach.log"
 
 # Hold and setup repair at the slow and fast corners
 cts: $(FLOW)/cts.odb
@@ -119,10 +126,9 @@ groute: $(FLOW)/groute.odb
 $(FLOW)/groute.odb: $(FLOW)/cts.odb $(STAMPS)/groute.sha256
 	$(call run_logged,groute,$(OPENROAD) flow/groute.tcl)
 
-# Clock nets routed in detail alone, trunk then leaves, and their layer
-# report
-# The report shows what the clock passes left before the signals are
-# routed. It does not stop the flow, since the final database is judged.
+# Clock pass trial: the clock nets routed in detail alone on the global
+# route, trunk then leaves, and their layer report
+# Not part of the flow: the signal route starts from the global route.
 clock-route: $(FLOW)/clock_routed.odb
 $(FLOW)/clock_routed.odb: $(FLOW)/groute.odb $(STAMPS)/clock_route.sha256
 	$(call run_logged,clock_trunk,CLOCK_PASS=trunk $(OPENROAD_ROUTE) flow/clock_route.tcl)
@@ -130,9 +136,9 @@ $(FLOW)/clock_routed.odb: $(FLOW)/groute.odb $(STAMPS)/clock_route.sha256
 	-ODB=$@ $(OPENROAD) scripts/clock_layers.tcl > $(LOGS)/clock_layers_pass.log 2>&1
 	@grep -E '^(PASS|FAIL) ' $(LOGS)/clock_layers_pass.log | sed 's/^/  clock pass: /'
 
-# Detailed routing of the signals around the clock
+# Detailed routing
 droute: $(FLOW)/routed.odb
-$(FLOW)/routed.odb: $(FLOW)/clock_routed.odb $(STAMPS)/droute.sha256
+$(FLOW)/routed.odb: $(FLOW)/groute.odb $(STAMPS)/droute.sha256
 	$(call run_logged,droute,$(OPENROAD_ROUTE) flow/droute.tcl)
 
 # Routed ECO in two rounds, then Vt swaps

@@ -2,8 +2,6 @@
 
 set flow_corners {SS FF}
 source flow/setup.tcl
-source scripts/targets.tcl
-source scripts/leaf_reach.tcl
 
 read_db $build_dir/placed.odb
 setup_design
@@ -72,9 +70,8 @@ puts "  [dict get $sized small] gates to ICGx2, [dict get $sized large] to ICGx4
 set_wire_rc -clock -layer M5
 
 # Build the tree
-# Sinks are clustered within a diameter of 1.6 times the leaf reach
-# budget, so that a leaf buffer in the middle of its cluster reaches every
-# sink within 80% of the budget, and wires are buffered every 70 um. The gated branches are balanced against
+# Sinks are clustered within 30 um, which is about one SRAM height, and
+# wires are buffered every 70 um. The gated branches are balanced against
 # the free ones by adding levels. The wire from each clock pin to its root
 # is repeated below, so the builder's own clock net repair is left off: it
 # strung ten small buffers 18 um apart on the core_clk pin wire (265 ps).
@@ -84,7 +81,7 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
-  -sink_clustering_max_diameter [expr {1.6 * $target(leaf_reach_um)}] \
+  -sink_clustering_max_diameter 30 \
   -distance_between_buffers 70 \
   -balance_levels \
   -apply_ndr none
@@ -227,103 +224,6 @@ foreach net [lindex [clock_net_classes] 2] {
 }
 puts "  $split mixed nets split"
 
-# Split the leaf nets that reach too far
-# A leaf whose farthest sink lies beyond the reach budget breaks the clock
-# slew limit on M2 to M4 wire. Every leaf beyond 90% of the budget is
-# taken, since legalization moved drivers by up to 3 um. Its sinks are
-# halved across their longer side until each group lies within 80% of the
-# budget of its middle. The driver moves to the middle of the
-# first group, and a copy of it on the same input net drives each other
-# group, so that no level is added.
-step "Splitting long leaf nets"
-set group_reach [expr {0.8 * $target(leaf_reach_um) * $dbu}]
-
-proc sink_groups {sinks reach} {
-  set count [llength $sinks]
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set middle_x [expr {$sum_x / $count}]
-  set middle_y [expr {$sum_y / $count}]
-  set farthest 0
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    set farthest [expr {max($farthest, abs($x - $middle_x) + abs($y - $middle_y))}]
-    lappend xs $x
-    lappend ys $y
-  }
-  if {$farthest <= $reach || $count == 1} {
-    return [list [list $middle_x $middle_y $sinks]]
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {$count / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $reach] \
-    [sink_groups [lrange $sorted $half end] $reach]]
-}
-
-lassign [clock_net_classes] trunk_nets leaf_nets mixed_nets
-set long_leaves 0
-set added 0
-foreach entry [leaf_reach $leaf_nets] {
-  lassign $entry reach sink_count name
-  if {$reach <= 0.9 * $target(leaf_reach_um)} {
-    continue
-  }
-  incr long_leaves
-  set net [$block findNet $name]
-  set driver [[$net getFirstOutput] getInst]
-  set master [$driver getMaster]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks [list $iterm {*}[pin_center $iterm]]
-    }
-  }
-  set groups [sink_groups $sinks $group_reach]
-  set is_buffer [string match BUF* [$master getName]]
-  set index 0
-  foreach group $groups {
-    lassign $group x y members
-    if {$index == 0 && $is_buffer} {
-      $driver setLocation [expr {$x - [$master getWidth] / 2}] $y
-    } elseif {$is_buffer} {
-      incr added
-      set copy [odb::dbInst_create $block $master clkreach_$added]
-      set copy_net [odb::dbNet_create $block clkreach_${added}_net]
-      $copy_net setSigType CLOCK
-      [$copy findITerm A] connect [[$driver findITerm A] getNet]
-      [$copy findITerm Y] connect $copy_net
-      foreach member $members {
-        set iterm [lindex $member 0]
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-      $copy setLocation [expr {$x - [$master getWidth] / 2}] $y
-      $copy setPlacementStatus PLACED
-    } else {
-      incr added
-      set loads [lmap member $members {
-        set iterm [lindex $member 0]
-        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-      }]
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $name -load_pins $loads \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clkreach_$added -net_name clkreach_${added}_net
-    }
-    incr index
-  }
-  puts [format "  %s: reach %.1f um, %d sinks in %d groups" $name $reach $sink_count [llength $groups]]
-}
-puts "  $long_leaves leaf nets over [expr {0.9 * $target(leaf_reach_um)}] um, $added drivers added"
-
 # Time the built tree
 # The constraints are read again so that the port budgets count from the
 # mean clock arrival of the port registers.
@@ -365,11 +265,9 @@ proc chain_above {pin} {
 # chain loses one buffer for each 25 ps by which the latest arrival of its
 # sinks at SS exceeds the target, which keeps the insertion delay, and with
 # it the skew, as low as the tree allows. Nested chains move with the
-# chain above them, so the trim is run again on the new arrivals until it
-# removes nothing. Three rounds left the latest sinks 35 ps above the
-# target in run signoff_sixth's tree.
+# chain above them, so the trim is run again on the new arrivals.
 set buffer_delay 25.0
-for {set round 1} {$round <= 10} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   step "Trimming the delay chains, round $round"
   set removed_total 0
   set arrivals [::clock_arrival::latencies]
@@ -383,7 +281,7 @@ for {set round 1} {$round <= 10} {incr round} {
       }
     }
     # Find each chain's length and the lowest latest arrival it can reach
-    set trim_target 0.0
+    set target 0.0
     set lengths [dict create]
     dict for {chain last} $latest {
       set length 0
@@ -400,13 +298,13 @@ for {set round 1} {$round <= 10} {incr round} {
         }
       }
       dict set lengths $chain [list $last $length]
-      set trim_target [expr {max($trim_target, $last - $length * $buffer_delay)}]
+      set target [expr {max($target, $last - $length * $buffer_delay)}]
     }
     # Remove buffers from the bottom of each chain
     set removed 0
     dict for {chain info} $lengths {
       lassign $info last length
-      set excess [expr {min($length, int(floor(($last - $trim_target) / $buffer_delay + 0.5)))}]
+      set excess [expr {min($length, int(floor(($last - $target) / $buffer_delay + 0.5)))}]
       set inst [$block findInst $chain]
       for {set index 0} {$index < $excess} {incr index} {
         set output_net [[$inst findITerm Y] getNet]
@@ -427,7 +325,7 @@ for {set round 1} {$round <= 10} {incr round} {
         set inst [$upstream_driver getInst]
       }
     }
-    puts [format "  %s: target %.1f ps, %d chains, %d delay buffers removed" $clock $trim_target \
+    puts [format "  %s: target %.1f ps, %d chains, %d delay buffers removed" $clock $target \
       [expr {[dict size $lengths] - ([dict exists $lengths none] ? 1 : 0)}] $removed]
     incr removed_total $removed
   }
@@ -439,15 +337,8 @@ for {set round 1} {$round <= 10} {incr round} {
 
 # Legalize the tree buffers
 step "Legalizing"
-pad_clock_cells
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 3 > $build_dir/reports/cts_skew.rpt
 puts [exec cat $build_dir/reports/cts_skew.rpt]
-
-# Stop on a leaf beyond the reach budget
-step "Checking the leaf reach"
-if {[report_leaf_reach $target(leaf_reach_um)] > 0} {
-  error "Leaf nets reach beyond $target(leaf_reach_um) um"
-}
 save_stage cts_tree

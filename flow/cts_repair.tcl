@@ -3,15 +3,11 @@
 set flow_corners {SS FF}
 source flow/setup.tcl
 source flow/hold.tcl
-source flow/clock_nets.tcl
 
 read_db $build_dir/cts_tree.odb
 setup_design
 read_flow_constraints
 estimate_parasitics -placement
-
-# Keep room beside the clock cells' pins in every legalization
-pad_clock_cells
 
 # Repair slew, capacitance and fanout
 step "Repairing design"

@@ -4,17 +4,14 @@ set flow_corners {SS FF}
 source flow/setup.tcl
 source flow/extract.tcl
 
-read_db $build_dir/clock_routed.odb
+read_db $build_dir/groute.odb
 setup_design
 read_flow_constraints
 if {![grt::have_routes]} {
   error "The database holds no global routes"
 }
 
-# Route the signals around the clock wires
-# The clock nets arrive routed and keep their wires in the first
-# iteration, which routes only the nets without wires. Later iterations
-# may route a clock net again where it takes part in a violation.
+# Route on the global router's layers
 step "Detailed routing"
 set_routing_layers -signal M2-M7 -clock M5-M6
 detailed_route \

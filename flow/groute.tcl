@@ -3,14 +3,10 @@
 set flow_corners {SS FF}
 source flow/setup.tcl
 source flow/hold.tcl
-source flow/clock_nets.tcl
 
 read_db $build_dir/cts.odb
 setup_design
 read_flow_constraints
-
-# Keep room beside the clock cells' pins in every legalization
-pad_clock_cells
 
 # Route signals on M2 to M7, and the clock trunks on M5 and M6
 # The router gives the clock range to every clock net above the leaves,
@@ -72,6 +68,7 @@ report_tns -min -digits 3
 # which the router gives to clock nets without register pins. The pass
 # replaces the guides of these nets only.
 step "Routing the clock"
+source flow/clock_nets.tcl
 lassign [clock_net_classes] trunk_nets leaf_nets mixed_nets
 puts "Clock nets: [llength $trunk_nets] trunk, [llength $leaf_nets] leaf, [llength $mixed_nets] mixed"
 if {[llength $mixed_nets] > 0} {
@@ -82,28 +79,6 @@ foreach net [concat $trunk_nets $leaf_nets] {
 }
 set_routing_layers -signal M2-M4 -clock M5-M6
 global_route -verbose
-
-# Route again the leaf nets that got guides above M4
-# The router takes a net for trunk when none of its pins is a register
-# clock pin, so a leaf net that clocks an SRAM beside its registers was
-# given the clock range.
-set high_leaves {}
-foreach net $leaf_nets {
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] in {M5 M6 M7}} {
-      lappend high_leaves $net
-      break
-    }
-  }
-}
-puts "Leaf nets with guides above M4: [llength $high_leaves]"
-if {[llength $high_leaves] > 0} {
-  foreach net $high_leaves {
-    grt::add_net_to_route $net
-  }
-  set_routing_layers -signal M2-M4 -clock M2-M4
-  global_route -verbose
-}
 set_routing_layers -signal M2-M7 -clock M5-M6
 
 # Save
