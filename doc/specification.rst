@@ -485,11 +485,11 @@ the placed design with the wire model of M5, the trunk layer. The root
 buffer is a ``BUFx12f`` in SLVT, and the tree uses ``BUFx4``, ``BUFx8`` and
 ``BUFx12f`` in SLVT, which is faster than LVT by about an eighth and keeps
 the insertion delay within 400 ps. The tree adds about a thousand cells to
-the SLVT share. Sinks are clustered in groups of at most 24 within a
-diameter of 1.6 times the leaf reach budget below (22.4 um), and wires are
-buffered every 70 um. Every clock gate is a sink of its parent tree and
-the root of a tree of its own, and the builder balances the gated branches
-against the free ones by adding levels.
+the SLVT share. Sinks are clustered in groups of at most 24 within
+30 um, about one SRAM height, and wires are buffered every 70 um. Every
+clock gate is a sink of its parent tree and the root of a tree of its own,
+and the builder balances the gated branches against the free ones by
+adding levels.
 
 Leaf reach budget
 ~~~~~~~~~~~~~~~~~
@@ -539,21 +539,18 @@ delay at SS, about 14 ps more than a leaf driver with its sinks beside it,
 which leaves the rest to the pin wire, the trunk, the clock gates and the
 delay chains.
 
-After the tree is built, each leaf net that reaches beyond 90% of the
-budget is split, since legalization moved leaf drivers by up to 3 um.
-Its sinks are halved across their longer side until each group lies
-within 80% of the budget of its middle, which leaves room for
-legalization. The driver moves to the middle of the first group, and a
-copy of it on the same input net drives each other group, so that no level
-is added. Once the tree is legalized, the stage reports the longest leaf
-of each clock and stops if any leaf is still beyond the budget.
-
-Every tree cell (buffer, inverter and clock gate) is legalized with two
-sites (0.108 um) of padding on each side, in the tree stage and in every
-later stage up to global routing. That keeps other cells' pins off three
-M3 tracks (0.036 um pitch) and two M4 tracks (0.048 um pitch) beside each
-pin of a tree cell, so that a trunk net's via stack can rise from the pin
-within its 1.0 um landing.
+After the tree is legalized, the flow reports the longest leaf of each
+clock against the budget (``scripts/check_leaf_reach.tcl``), but does not
+stop on it. A tree built to the budget was run to sign-off once (run
+signoff_seventh): its sinks were clustered within 1.6 times the budget,
+each leaf beyond 90% of it was split into groups within 80% of it by
+copies of the leaf driver on the same input net, and every tree cell was
+legalized with two sites of padding on each side. The copies loaded the
+gated root nets with up to 22 more buffers over 45 to 80 um, which broke
+the 80 ps data slew limit at their inputs, and the core clock's
+insertion delay and skew went over their limits (415.2 and 75.1 ps after
+routing). The flow therefore builds the tree described above, and the
+leaves that only M5 can carry are an open item of the clock-layer report.
 
 Before the tree is built, every clock gate is resized from the
 ``ICGx1_ASAP7_75t_R`` that synthesis maps to an SLVT ``ICGx2`` (eight sinks
@@ -575,11 +572,8 @@ padded branches ended up to 90 ps later than those it left alone. After
 the tree is built, the flow takes the latest arrival at SS that no chain
 can lower as its target, and takes one buffer off each chain for every
 25 ps by which the latest arrival of the chain's sinks exceeds it. The
-trim is repeated on the new arrivals until a round removes nothing,
-because nested chains move with the chain above them. The tree of commit
-c0b5632, trimmed in three rounds, left the latest core-clock sinks 35 ps
-above a target of 401.2 ps. Run to the end (five rounds that remove
-buffers), the target is 382.8 ps.
+trim is repeated on the new arrivals, up to three times, because nested
+chains move with the chain above them.
 
 Every net of the tree falls in one of two classes. A trunk net drives only
 tree cells (buffers, inverters and clock gates), and the nets from a pin to
@@ -607,28 +601,20 @@ After the global route of every net, and after the incremental routes of
 the repairs, the clock nets are routed again in a pass of their own, in
 which the global router gives M5 and M6 to the trunk nets (clock nets
 without a register clock pin) and M2 to M4 to the leaf nets. That pass
-replaces the guides of the clock nets only. A leaf net that the router
-took for trunk, because none of its pins is a register clock pin, gets a
-further pass with both ranges on M2 to M4.
+replaces the guides of the clock nets only, and the detailed router
+follows the guides.
 
 The detailed router treats a guide as a cost, not a bound, and takes M7
-for trunk nets when M7 is in its range. The clock nets are therefore
-routed in detail in a stage of their own, before the signals, with every
-signal net held out of the router and M6 as the top layer, so that trunk
-nets cannot reach M7 and leaf nets find M2 to M4 free of signal wires.
-The stage has two passes. The trunk pass routes the trunk nets alone,
-with M2 to M4 obstructed everywhere except in a window around each trunk
-pin. A window reaches 0.6 um beyond its pin, 0.4 um inside the 1.0 um
-landing, so that a wire shared by the windows of two pins still lies
-within the landing of one. Without the windows the router ran short M4
-pieces between trunk pins at the same height. The leaf pass then routes
-the leaf nets with the trunk wires in place.
-
-The signal nets are then routed around the clock wires, which the router
-keeps in its first iteration. A clock net is routed again only where it
-takes part in a violation. The clock-layer report is run on the clock
-stage's database as well as on the final one. The ECO rounds still route
-their changed clock nets together with their signal nets.
+for trunk nets when M7 is in its range. A clock stage of its own, before
+the signals, was tried to the end in run signoff_seventh: the clock nets
+routed in detail alone with M6 as the top layer, a trunk pass with M2 to
+M4 obstructed outside a window 0.6 um around each trunk pin, then a leaf
+pass, then the signals around the clock wires. It left 50.6 um of trunk
+wire below M5 and no wire on the wrong layers otherwise, but the signal
+route and the ECO rounds brought the figures to 86.6, 12.0 and 96.8 um.
+It went out of the flow with the tree built to the leaf reach budget, and
+stays as ``make clock-route``, a trial on the global route's database
+that the signal route does not read.
 
 A trunk net must still come down from M5 to the pins of its cells on M1.
 Wire of a trunk net below M5 counts as the landing of that via stack only

@@ -692,3 +692,57 @@ everywhere cannot be afforded. The trial also buffered whole leaf nets
 A fix should split only the roots that the leaf split loads, and take the
 level back from the delay chains that the trim sets, or give each group a
 copy of the root buffer on the gate's output so that no level is added.
+
+Gated root nets split without a level
+-------------------------------------
+
+The same script, with ``ROOT_FIX=copy`` and ``ROOT_FIX=chain``, tries the
+two ways that add no level, on the same tree database (commit 55812ca,
+run at commit b564780's script, four threads, 5 minutes each). Both work
+only on slow nets driven by a buffer; every one of the 67 was.
+
+- ``copy`` keeps the driver on the first group of loads, moved to its
+  middle, and hangs a copy of it for each other group on the driver's
+  own input net, which for the gated roots is the clock gate's output.
+- ``chain`` copies, for each other group, the whole chain of single-load
+  buffers and clock gates above the driver (the gate and its root buffer
+  for a gated root), so that the copies hang on the first net above that
+  has other loads. 64 chains were copied: 26 of one cell, 32 of two, two
+  of three and two of four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage database
+     - Cells added
+     - Clock nets with an input over 50 ps
+     - Worst input slew (ps)
+     - Core clock sinks, earliest to latest (ps)
+   * - As built
+     - 0
+     - 67
+     - 147.8 (``g_rotate[1]`` swap clock root)
+     - 353.9 to 428.4
+   * - ``ROOT_FIX=copy``
+     - 117
+     - 33
+     - 102.7 (``g_work[1]`` write clock, the gate's output, 6 loads)
+     - 349.3 to 429.2
+   * - ``ROOT_FIX=chain``
+     - 202
+     - 20
+     - 258.1 (``clknet_0_smp_clk_regs``, 12 loads)
+     - 352.0 to 445.3
+
+Neither mends the tree. The copies move the load one net up: with
+``copy`` each write-clock gate drives four to six ``BUFx24`` inputs and its
+output reaches 67 to 103 ps; with ``chain`` the gates' copies load the
+core clock's upper leaf and branch nets (``clknet_leaf_3_core_clk``, 20
+loads, 116.3 ps), and moving a chain's top cell to its first group
+stretches the wire above it. The latest core sink does not come down in
+either, since the slow nets are not the latest branches' only delay. The
+long leaves therefore need to be split by the tree builder, which can
+add the levels and balance them, rather than after it. The builder's
+own clustering within 22.4 um (1.6 times the budget) did not do that: in
+run signoff_seventh's tree stage, 496 of its leaf nets were still beyond
+90% of the budget, and the split added 859 drivers.

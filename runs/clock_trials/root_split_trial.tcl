@@ -99,10 +99,57 @@ dict for {net slew} $before {
 }
 
 # Give each group of a slow net's loads a buffer of its own
+# ROOT_FIX=level (the default) inserts a BUFx24 below the net's driver for
+# each group, which adds a level. ROOT_FIX=copy keeps the level count: a
+# buffer driver stays on the first group, moved to its middle, and a copy
+# of it on the driver's own input net drives each other group. Nets driven
+# by a cell other than a buffer are left as they are in that mode.
+# ROOT_FIX=chain copies, for each other group, the whole chain of
+# single-load buffers and clock gates above the driver, so that the
+# copies hang on the first net above that has other loads too.
+set mode [expr {[info exists ::env(ROOT_FIX)] ? $::env(ROOT_FIX) : "level"}]
+if {$mode ni {level copy chain}} {
+  error "ROOT_FIX must be level, copy or chain"
+}
+
+# The output and the clock input of a buffer or clock gate
+proc clock_cell_pins {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match BUF* $name]} {
+    return [list [$inst findITerm Y] [$inst findITerm A]]
+  }
+  if {[string match ICG* $name]} {
+    return [list [$inst findITerm GCLK] [$inst findITerm CLK]]
+  }
+  return {}
+}
+
+# The driver and the single-load buffers and gates above it, top first
+proc single_load_chain {driver} {
+  set chain [list $driver]
+  while 1 {
+    set input [lindex [clock_cell_pins [lindex $chain 0]] 1]
+    set net [$input getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set above [$net getFirstOutput]
+    if {[llength $loads] != 1 || $above eq "NULL" || [clock_cell_pins [$above getInst]] eq {}} {
+      return $chain
+    }
+    set chain [linsert $chain 0 [$above getInst]]
+  }
+}
+puts "Root fix: $mode"
 set reach [expr {round(2 * $target(leaf_reach_um) * $dbu)}]
 set added 0
+set skipped 0
 dict for {net slew} $before {
   if {[llength [$net getITerms]] <= 5} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [$driver getMaster]
+  if {$mode ne "level" && ![string match BUF* [$master getName]]} {
+    incr skipped
     continue
   }
   set loads {}
@@ -113,6 +160,74 @@ dict for {net slew} $before {
     }
   }
   set groups [load_groups $loads $reach]
+  if {$mode eq "chain"} {
+    set chain [single_load_chain $driver]
+    set index 0
+    foreach group $groups {
+      lassign $group x y members
+      if {$index == 0} {
+        foreach inst $chain {
+          $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+        }
+      } else {
+        set upper_net [[lindex [clock_cell_pins [lindex $chain 0]] 1] getNet]
+        foreach inst $chain {
+          incr added
+          set copy [odb::dbInst_create $block [$inst getMaster] clkroot_$added]
+          lassign [clock_cell_pins $inst] output input
+          # Other inputs (a gate's enable and test enable) join the same nets
+          foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other ne "NULL" && [$iterm isInputSignal] && [$iterm getMTerm] ne [$input getMTerm]} {
+              [$copy findITerm [[$iterm getMTerm] getName]] connect $other
+            }
+          }
+          [$copy findITerm [[$input getMTerm] getName]] connect $upper_net
+          set upper_net [odb::dbNet_create $block clkroot_${added}_net]
+          $upper_net setSigType CLOCK
+          [$copy findITerm [[$output getMTerm] getName]] connect $upper_net
+          $copy setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+          $copy setPlacementStatus PLACED
+        }
+        foreach member $members {
+          set iterm [lindex $member 0]
+          $iterm disconnect
+          $iterm connect $upper_net
+        }
+      }
+      incr index
+    }
+    puts [format "  %s: %d loads in %d groups, chain of %d" [$net getName] [llength $loads] [llength $groups] [llength $chain]]
+    continue
+  }
+  if {$mode eq "copy"} {
+    set input_net [[$driver findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+      lassign $group x y members
+      set location_x [expr {$x - [$master getWidth] / 2}]
+      if {$index == 0} {
+        $driver setLocation $location_x $y
+      } else {
+        incr added
+        set copy [odb::dbInst_create $block $master clkroot_$added]
+        set copy_net [odb::dbNet_create $block clkroot_${added}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm Y] connect $copy_net
+        foreach member $members {
+          set iterm [lindex $member 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation $location_x $y
+        $copy setPlacementStatus PLACED
+      }
+      incr index
+    }
+    puts [format "  %s: %d loads in %d groups" [$net getName] [llength $loads] [llength $groups]]
+    continue
+  }
   foreach group $groups {
     lassign $group x y members
     incr added
@@ -126,7 +241,7 @@ dict for {net slew} $before {
   }
   puts [format "  %s: %d loads in %d groups" [$net getName] [llength $loads] [llength $groups]]
 }
-puts "Buffers added: $added (not legalized)"
+puts "Buffers added: $added (not legalized); slow nets not driven by a buffer, left: $skipped"
 
 # Measure after
 estimate_parasitics -placement
