@@ -654,6 +654,25 @@ after 95 minutes, because the machine ran short of memory with two flow
 runs beside it. Whether the fixed clock wires let the signals route clean,
 and the clock-layer figures after it, were therefore not measured.
 
+The trial was run again at commit b564780, with four threads
+beside one flow run (19.5 GB at its peak), on the same database. Its
+violation counts by iteration::
+
+    37183, 6225, 4475, 686, 391, 337, 314, 302, 295, 290, 290
+
+It was stopped in the 11th iteration, 96 minutes in, since the count no
+longer fell. Of the 295 violations in the router's report after the 8th
+iteration, 283 have a clock net as one of their two sources, 281 of them
+on M2: shorts and end-of-line spacing between a leaf net's M2 wire and a
+signal's pin access. Of the clock sources in them, 110 are nets of the
+drivers that the leaf split added, 54 are ``clknet_leaf_*_core_clk_regs``
+and 25 are rotate processor 1's gated leaves. A fixed leaf wire on M2 takes the access of the signal pins
+beside its sinks, and the router can only move the signal, which it then
+cannot place. Only the trunk nets, whose wire below M5 is a via stack
+at their own pins, can be fixed in this way; the leaf nets must stay
+free to move in the signal route, and their layers then depend on the
+router's cost of leaving M2 to M4.
+
 Gated root nets split after the leaf split
 ------------------------------------------
 
