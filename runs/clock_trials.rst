@@ -673,6 +673,51 @@ at their own pins, can be fixed in this way; the leaf nets must stay
 free to move in the signal route, and their layers then depend on the
 router's cost of leaving M2 to M4.
 
+With ``CLOCK_FIXED=trunk`` the script fixes only the 439 trunk nets and
+leaves the leaf nets free. It ran at commit 2cbe52c on the same database,
+at four threads beside the release run (19.5 GB at its peak; 77 minutes
+of detailed routing and 4 of extraction), and its violation counts by
+iteration were::
+
+    37183, 6225, 4475, 184, 12, 6, 3, 3, 0
+
+against the flow's 181 at iteration 3 and 0 after iteration 8, with
+hold at +3.8 ps after extraction as in the flow. ``scripts/clock_layers.tcl``
+on its routed database, and on the flow's routed database of the same
+run (relA clone, commit 558e9c7), in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Trunk below M5 beyond the landings
+     - Trunk above M6
+     - Leaf above M4
+   * - After the clock passes
+     - 50.6
+     - 0.00
+     - 0.00
+   * - Signal route, clock nets free (flow)
+     - 53.05
+     - 0.00
+     - 86.60
+   * - Signal route, trunk wires fixed
+     - 50.62
+     - 0.00
+     - 86.60
+   * - Final, after both ECO rounds (run signoff_seventh)
+     - 86.6
+     - 12.0
+     - 96.8
+
+Fixing the trunk wires keeps them as the clock pass left them and costs
+the signal route nothing. It also shows that the signal route moves
+little trunk wire (2.4 um): the 86.6 um of leaf wire on M5 and M6 is the
+free leaf nets' (``clkreach_515_net`` M6 3.60 um, ``clkreach_783_net`` M5
+3.55 um), and the trunk wire that the final database adds below M5 and
+above M6 comes from the ECO rounds, which route their changed clock nets
+with the signals.
+
 Gated root nets split after the leaf split
 ------------------------------------------
 

@@ -10,9 +10,18 @@ read_db $build_dir/clock_routed.odb
 setup_design
 read_flow_constraints
 
-# Mark every routed clock net's wire FIXED
+# Mark the routed clock nets' wires FIXED
+# CLOCK_FIXED=all (the default) fixes every clock net, CLOCK_FIXED=trunk
+# the trunk nets only, so that the leaf nets stay free to move.
+set fixed_class [expr {[info exists ::env(CLOCK_FIXED)] ? $::env(CLOCK_FIXED) : "all"}]
 lassign [clock_net_classes] trunk_nets leaf_nets mixed_nets
-set clock_nets [concat $trunk_nets $leaf_nets]
+if {$fixed_class eq "all"} {
+  set clock_nets [concat $trunk_nets $leaf_nets]
+} elseif {$fixed_class eq "trunk"} {
+  set clock_nets $trunk_nets
+} else {
+  error "CLOCK_FIXED must be all or trunk"
+}
 set faults 0
 foreach net $clock_nets {
   set before [wire_signature $net]
@@ -31,7 +40,7 @@ puts "Clock wires fixed: [llength $clock_nets]"
 step "Detailed routing with the clock wires fixed"
 set_routing_layers -signal M2-M7 -clock M5-M6
 detailed_route \
-  -output_drc $build_dir/reports/droute_fixed_drc.rpt \
+  -output_drc $build_dir/reports/droute_fixed_${fixed_class}_drc.rpt \
   -drc_report_iter_step 4 \
   -droute_end_iter 40 \
   -verbose 1
@@ -40,7 +49,7 @@ detailed_route \
 foreach net $clock_nets {
   set_wire_type $net ROUTED
 }
-check_antennas -report_file $build_dir/reports/droute_fixed_antennas.rpt
+check_antennas -report_file $build_dir/reports/droute_fixed_${fixed_class}_antennas.rpt
 if {![design_is_routed]} {
   error "Some nets are not routed"
 }
