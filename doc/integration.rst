@@ -13,9 +13,9 @@ The tables of pin spans, clock insertion delay and model comparison are
 written from the hand-off views by ``make doc-figures`` (see Hand-off views),
 and each names the run and commit of its views in the line above it. The
 supply pins, the IR drop result and the pin track offsets are written by
-the same target from the abstract and the sign-off report. Until it runs on
-the release build they are the figures of run signoff_first (RTL d115ee9,
-which has no ``pim_nco_sync`` port yet), and they say so.
+the same target from the abstract and the sign-off report. All of them
+come from run release_1_1, the release build of release 1.1 (commit
+e1815ff).
 
 Outline and pins
 ----------------
@@ -382,28 +382,27 @@ top as asynchronous, against the bound in Port budgets.
 Open items
 ----------
 
-Run signoff_seventh (commit 558e9c7) is the last whole run of
-``make signoff``, and the views and the figures in ``doc/generated/`` come
-from its database. Its sign-off fails on data slew (``SIGNOFF FAIL
-fluke_qrd: 27 passed; failed: electrical``), and the project's clock check
-and clock-layer report fail too. Run signoff_fourth (commit b0a7439) is
-the last run that passed sign-off, and its figures are given in brackets.
-``signoff/pending`` lists the open items with their figures. What the
-figures mean for you at the chip top:
+Run release_1_1 (commit e1815ff) is the release run of release 1.1, and
+the views and the figures in ``doc/generated/`` come from its database
+(they name the run by its commit). Its sign-off passes (``SIGNOFF PASS
+fluke_qrd: 28 passed``), and of the project's own checks only the
+clock-layer report fails. ``signoff/pending`` lists that item with its
+figures. What the figures mean for you at the chip top:
 
-- Setup is met in both modes at SS, TT and FF, with 3.0 ps left at SS in
-  func (1.1 ps). Port paths keep their budgets.
-- 218 pins are over the 80 ps transition limit at SS and 173 at TT and
-  FF (none). Every one is the input of a clock tree buffer on one of 18
-  nets, up to 178 ps, and no port is among them.
-- Hold inside the block is met at every corner, with 0.9 ps at FF (8.5
-  ps). That is less than the 6 ps that flat chip timing takes.
-- The core clock's insertion delay at SS is 415.2 ps and its skew 75.1 ps
-  (399.8 and 50.0 ps), against 400 and 55.5 ps. Balance the chip tree
-  against the insertion delays in the table of section Clocks.
-- ``make clock-report`` finds 86.6 um of trunk wire below M5 beyond the
-  via landings, 12.0 um of trunk above M6 and 96.8 um of leaf wire above
-  M4 (70.4, 10.3 and 195.8 um), so the report fails.
-- The block's own static IR drop is 1.77% (12.4 mV), within the 3% limit.
+- Setup is met in both modes at SS, TT and FF, with 1.1 ps left at SS in
+  func. Port paths keep their budgets.
+- No pin is over the 80 ps transition limit at SS, TT or FF (worst
+  79.7 ps), and no clock pin over 50 ps (worst 48.9 ps at TT).
+- Hold inside the block is met at every corner with at least 8.5 ps (at
+  FF), more than the 6 ps that flat chip timing takes.
+- The core clock's insertion delay at SS is 399.8 ps and its skew 50.0
+  ps, against 400 and 55.5 ps. Balance the chip tree against the
+  insertion delays in the table of section Clocks.
+- ``make clock-report`` finds 70.4 um of trunk wire below M5 beyond the
+  via landings, 10.3 um of trunk above M6 and 195.8 um of leaf wire above
+  M4, so the report fails. The leaf wire on M5 lies mostly on the
+  back-substitution write-clock leaves.
+- The block's own static IR drop is 2.47% (17.3 mV, on VSS), within the
+  3% limit.
 - Figures of paths that start or end at an SRAM rest on the SRAM's
   typical-only view, derated for SS and FF, and are estimates.

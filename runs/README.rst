@@ -4,8 +4,8 @@ Runs
 This folder keeps the table of flow runs and a short record of each run
 that decided something. The `history of the block <history.rst>`_ keeps the
 narrative of the whole runs and of release 1.0, with their old results. ``signoff.csv`` is written by ``signoff run
---record``, last by run signoff_seventh, the latest whole run of main's
-flow. A run is
+--record``, last by run release_1_1, the release run of release 1.1.
+A run is
 named after its record. Slack is setup
 slack of the core clock at the slow corner in func mode, with the
 long-life grade's derates and the clock uncertainties, on wires estimated
@@ -295,6 +295,15 @@ standard cell area without tap cells.
      - 0
      - 0 (router), drc pass
      - 19,869
+   * - `release_1_1 <release_1_1.rst>`_
+     - e1815ff
+     - release run from empty, SIGNOFF PASS; clock-layer report fails (70.4, 10.3 and 195.8 um), core clock insertion 399.8 ps, skew 50.0 ps
+     - +0.001
+     - 0
+     - +0.008
+     - 0
+     - 0 (router), drc pass, 0 judged in every seed
+     - 19,829
    * - `check_leaf_reach_fault <check_leaf_reach_fault.rst>`_
      - c0b5632
      - check

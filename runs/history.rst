@@ -6,6 +6,24 @@ before it was cut down to its current state. The figures are those of the
 runs named beside them. Each run has its own record in this folder, listed
 in the `table of runs <README.rst>`_.
 
+Run signoff_seventh
+-------------------
+
+Run signoff_seventh (`record <signoff_seventh.rst>`__) was the first whole
+run of the clock-first flow: the tree built to a 14 um leaf reach budget,
+with long leaves split by copies of their drivers, every tree cell padded
+by two sites, and the clock nets routed in a trunk pass and a leaf pass
+before the signals. Its stages up to detailed routing were built at
+commit 55812ca and the ECO, GDS and sign-off at commit 558e9c7, in one
+clone. It gave ``SIGNOFF FAIL fluke_qrd: 27 passed; failed: electrical``:
+218 pins over 80 ps at SS, all inputs of tree buffers on the gated root
+nets that the leaf split loaded. The core clock's insertion delay (415.2
+ps) and skew (75.1 ps) were over their limits, and hold at FF kept 0.9 ps.
+Setup was met (+3.0 ps at SS in func). The clock-layer figures were 50.6,
+0.00 and 0.00 um after the clock passes and 86.6, 12.0 and 96.8 um on the
+final database. The flow went back to run signoff_fourth's tree and
+routing for release 1.1 (run release_1_1).
+
 Run signoff_fourth
 ------------------
 

@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from check_clock.tcl on the SS, TT and FF SPEF of commit 558e9c7, run 558e9c7.
+   from check_clock.tcl on the SS, TT and FF SPEF of commit e1815ff, run e1815ff.
    Edits here are lost at the next run.
 
-Run 558e9c7, commit 558e9c7.
+Run e1815ff, commit e1815ff.
 
 .. list-table::
    :header-rows: 1
@@ -14,16 +14,16 @@ Run 558e9c7, commit 558e9c7.
      - FF (ps)
    * - ``core_clk``
      - 13,297
-     - 370.5 (340.2 to 415.2)
-     - 293.1 (269.9 to 340.4)
-     - 252.7 (232.7 to 303.1)
+     - 372.1 (349.8 to 399.8)
+     - 293.9 (275.6 to 318.0)
+     - 253.0 (235.7 to 276.6)
    * - ``smp_clk``
      - 2,573
-     - 253.0 (210.3 to 274.0)
-     - 199.5 (169.4 to 215.4)
-     - 171.4 (148.6 to 184.8)
+     - 252.0 (219.5 to 269.8)
+     - 199.1 (176.7 to 212.1)
+     - 171.4 (154.3 to 181.8)
    * - ``fab_clk``
      - 250
-     - 136.1 (128.9 to 150.1)
-     - 104.4 (97.5 to 116.9)
-     - 87.7 (80.9 to 99.3)
+     - 132.9 (126.6 to 143.2)
+     - 101.9 (95.8 to 111.2)
+     - 85.6 (79.6 to 94.3)

@@ -1,10 +1,10 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from the abstract fluke_qrd.lef and the sign-off report of commit 558e9c7, run 558e9c7.
+   from the abstract fluke_qrd.lef and the sign-off report of commit e1815ff, run e1815ff.
    Edits here are lost at the next run.
 
 .. supply-start
 
-Run 558e9c7, commit 558e9c7.
+Run e1815ff, commit e1815ff.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +29,13 @@ Run 558e9c7, commit 558e9c7.
 
 .. ir-start
 
-Sign-off of run 558e9c7 passed that limit, with a worst static drop of 1.77% (12.4 mV) over ``VDD`` and ``VSS``.
+Sign-off of run e1815ff passed that limit, with a worst static drop of 2.47% (17.3 mV) over ``VDD`` and ``VSS``.
 
 .. ir-end
 
 .. tracks-start
 
-Run 558e9c7, commit 558e9c7.
+Run e1815ff, commit e1815ff.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from the abstract fluke_qrd.lef of commit 558e9c7, run 558e9c7.
+   from the abstract fluke_qrd.lef of commit e1815ff, run e1815ff.
    Edits here are lost at the next run.
 
-Run 558e9c7, commit 558e9c7.
+Run e1815ff, commit e1815ff.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from the comparison fluke_qrd_compare.rst of commit 558e9c7, run 558e9c7.
+   from the comparison fluke_qrd_compare.rst of commit e1815ff, run e1815ff.
    Edits here are lost at the next run.
 
-Run 558e9c7, commit 558e9c7.
+Run e1815ff, commit e1815ff.
 
 .. list-table::
    :header-rows: 1
@@ -19,122 +19,122 @@ Run 558e9c7, commit 558e9c7.
      - ``act_basis[0]``
      - smp_clk
      - setup
-     - 146.6
-     - 146.6
-     - 36.6
-     - 36.6
+     - 22.8
+     - 22.8
+     - -21.9
+     - -21.9
    * - Actuator
      - ``act_basis[0]``
      - smp_clk
      - hold
-     - -22.3
-     - -21.9
-     - 28.9
-     - 29.1
+     - 65.5
+     - 66.3
+     - 80.1
+     - 80.2
    * - Actuator
      - ``act_coef_data[0]``
      - smp_clk
      - clock to output, late
-     - 392.1
-     - 379.6
-     - 247.1
-     - 241.9
+     - 385.4
+     - 372.9
+     - 242.1
+     - 236.9
    * - Actuator
      - ``act_coef_data[0]``
      - smp_clk
      - clock to output, early
-     - 384.4
-     - 304.8
-     - 247.1
-     - 199.0
+     - 377.6
+     - 299.4
+     - 242.1
+     - 195.0
    * - Observation
      - ``obs_sample[0]``
      - smp_clk
      - setup
-     - 42.4
-     - 42.4
-     - -13.2
-     - -13.2
+     - -41.3
+     - -41.3
+     - -56.3
+     - -56.3
    * - Observation
      - ``obs_sample[0]``
      - smp_clk
      - hold
-     - 51.5
-     - 52.3
-     - 67.0
-     - 67.4
+     - 125.9
+     - 126.5
+     - 108.1
+     - 108.3
    * - PIM
      - ``pim_coef_ready``
      - smp_clk
      - setup
-     - 216.5
-     - 216.5
-     - 84.5
-     - 84.5
+     - 187.4
+     - 187.4
+     - 82.3
+     - 82.3
    * - PIM
      - ``pim_coef_ready``
      - smp_clk
      - hold
-     - 38.1
-     - 39.5
-     - 64.3
-     - 64.8
+     - 45.3
+     - 46.7
+     - 61.2
+     - 61.7
    * - PIM
      - ``pim_coef_data[0]``
      - smp_clk
      - clock to output, late
-     - 475.3
-     - 468.6
-     - 305.1
-     - 302.0
+     - 472.5
+     - 465.9
+     - 303.7
+     - 300.5
    * - PIM
      - ``pim_coef_data[0]``
      - smp_clk
      - clock to output, early
-     - 474.7
-     - 386.1
-     - 300.7
-     - 247.5
+     - 471.9
+     - 384.0
+     - 299.4
+     - 246.6
    * - AHB-Lite
      - ``ahb_haddr[2]``
      - fab_clk
      - setup
-     - 276.7
-     - 276.7
-     - 130.7
-     - 130.7
+     - 281.6
+     - 281.6
+     - 130.6
+     - 130.6
    * - AHB-Lite
      - ``ahb_haddr[2]``
      - fab_clk
      - hold
-     - 33.1
-     - 34.4
-     - 36.9
-     - 37.3
+     - 29.8
+     - 31.1
+     - 34.9
+     - 35.3
    * - AHB-Lite
      - ``ahb_hrdata[0]``
      - fab_clk
      - clock to output, late
-     - 265.2
-     - 257.6
-     - 153.5
-     - 149.6
+     - 262.4
+     - 254.9
+     - 151.0
+     - 147.2
    * - AHB-Lite
      - ``ahb_hrdata[0]``
      - fab_clk
      - clock to output, early
-     - 264.8
-     - 209.0
-     - 153.0
-     - 122.8
+     - 261.7
+     - 206.6
+     - 150.6
+     - 120.9
    * - Reset
      - ``core_rst_n``
      - core_clk
      - setup
-     - -34.0
-     - 256.8
-     - -55.5
-     - 145.7
+     - -32.8
+     - 257.1
+     - -51.7
+     - 146.9
    * - Reset
      - ``core_rst_n``
      - core_clk
