@@ -2,6 +2,7 @@
 
 import copy
 import math
+from collections import Counter
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -37,6 +38,26 @@ def sat(value, width):
 
 def at_limit(value, width):
     return value == -(1 << (width - 1)) or value == (1 << (width - 1)) - 1
+
+
+# Limit counters
+# Each counts the values that a saturation or clamp changed, by place and sign. They only
+# watch the arithmetic, so the cases can show which limits they reach.
+LIMITS = Counter()
+
+
+def watch(value, width, place):
+    if value > (1 << (width - 1)) - 1:
+        LIMITS[place + " positive"] += 1
+    elif value < -(1 << (width - 1)):
+        LIMITS[place + " negative"] += 1
+    return value
+
+
+def watch_diagonal(value, place):
+    if value > DIAGONAL_MAX:
+        LIMITS[place] += 1
+    return value
 
 
 # Tables
@@ -89,7 +110,8 @@ def dpd_terms(sample):
 def pim_term(basis, rotation):
     b_i, b_q = basis
     p_i, p_q = rotation
-    return (sat(rnd(b_i * p_i - b_q * p_q, 14), 24), sat(rnd(b_i * p_q + b_q * p_i, 14), 24))
+    return (sat(watch(rnd(b_i * p_i - b_q * p_q, 14), 24, "pim term"), 24),
+            sat(watch(rnd(b_i * p_q + b_q * p_i, 14), 24, "pim term"), 24))
 
 
 def prod(weight, entry):
@@ -153,7 +175,7 @@ def boundary(r, x, seed=None):
     y1, k, normalized = rsqrt(t, seed)
     c = sat(rnd(r * y1, 24 - k), 18)
     s = (sat(rnd(x_i * y1, 24 - k), 18), sat(rnd(x_q * y1, 24 - k), 18))
-    r_new = min(rnd((normalized >> 24) * y1, 16 + k), DIAGONAL_MAX)
+    r_new = min(watch_diagonal(rnd((normalized >> 24) * y1, 16 + k), "boundary diagonal"), DIAGONAL_MAX)
     return c, s, r_new
 
 
@@ -161,10 +183,10 @@ def internal(c, s, word, x):
     s_i, s_q = s
     r_i, r_q = word
     x_i, x_q = x
-    word_new = (sat(rnd(c * r_i + s_i * x_i + s_q * x_q, 16), 24),
-                sat(rnd(c * r_q + s_i * x_q - s_q * x_i, 16), 24))
-    x_new = (sat(rnd(c * x_i - s_i * r_i + s_q * r_q, 16), 24),
-             sat(rnd(c * x_q - s_i * r_q - s_q * r_i, 16), 24))
+    word_new = (sat(watch(rnd(c * r_i + s_i * x_i + s_q * x_q, 16), 24, "rotated R"), 24),
+                sat(watch(rnd(c * r_q + s_i * x_q - s_q * x_i, 16), 24, "rotated R"), 24))
+    x_new = (sat(watch(rnd(c * x_i - s_i * r_i + s_q * r_q, 16), 24, "rotated x"), 24),
+             sat(watch(rnd(c * x_q - s_i * r_q - s_q * r_i, 16), 24, "rotated x"), 24))
     return word_new, x_new
 
 
@@ -173,18 +195,20 @@ def divide(a, r, seed=None):
     if r == 0:
         return (0, 0), False
     y1, k, _ = rsqrt(r * r, seed)
-    w = (sat(rnd(a[0] * y1, 28 - k), 18), sat(rnd(a[1] * y1, 28 - k), 18))
+    w = (sat(watch(rnd(a[0] * y1, 28 - k), 18, "coefficient"), 18),
+         sat(watch(rnd(a[1] * y1, 28 - k), 18, "coefficient"), 18))
     return w, at_limit(w[0], 18) or at_limit(w[1], 18)
 
 
 # Forgetting factor
 
 def forget_word(beta, word):
-    return (sat(rnd(beta * word[0], 16), 24), sat(rnd(beta * word[1], 16), 24))
+    return (sat(watch(rnd(beta * word[0], 16), 24, "scaled R"), 24),
+            sat(watch(rnd(beta * word[1], 16), 24, "scaled R"), 24))
 
 
 def forget_diagonal(beta, r):
-    return min(rnd(beta * r, 16), DIAGONAL_MAX)
+    return min(watch_diagonal(rnd(beta * r, 16), "scaled diagonal"), DIAGONAL_MAX)
 
 
 # Triangular array of one coefficient set
@@ -220,12 +244,12 @@ class TriangularArray:
             for j in range(i + 1, COLUMNS):
                 r_i, r_q = self.words[i][j]
                 w_i, w_q = w[j]
-                q_i = sat(rnd(-w_i * r_i + w_q * r_q, 12), 24)
-                q_q = sat(rnd(-w_i * r_q - w_q * r_i, 12), 24)
+                q_i = sat(watch(rnd(-w_i * r_i + w_q * r_q, 12), 24, "product"), 24)
+                q_q = sat(watch(rnd(-w_i * r_q - w_q * r_i, 12), 24, "product"), 24)
                 saturated |= at_limit(q_i, 24) or at_limit(q_q, 24)
                 acc_i += q_i
                 acc_q += q_q
-            a = (sat(acc_i, 24), sat(acc_q, 24))
+            a = (sat(watch(acc_i, 24, "sum"), 24), sat(watch(acc_q, 24, "sum"), 24))
             saturated |= at_limit(a[0], 24) or at_limit(a[1], 24)
             w[i], limited = divide(a, self.diagonal[i], seed)
             saturated |= limited
