@@ -74,9 +74,9 @@
       "+test=workload",
       "+test=converge",
       "+test=overrun",
-      "+test=config_race",
+      "+test=config_race,limits",
       "+test=singular",
-      "+test=phase",
+      "+test=phase,nco_phase",
       "+test=core_reset",
       "+test=smp_reset",
       "+test=fab_reset",

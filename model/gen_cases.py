@@ -16,6 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLAG_PHASE_ZERO = 1
 FLAG_ACT_READY_LOW = 2
 FLAG_BETA_RACE = 4
+FLAG_PHASE_TABLE = 8
 
 
 class Case:
@@ -29,10 +30,14 @@ class Case:
         self.configs = []
         self.results = []
         self.alternate = None
+        self.phase_table = []
+        self.limits = []
 
     def run(self, samples, config=None, drain_act=True):
         config = config or self.config
+        model.LIMITS.clear()
         result, self.state = model.capture(self.state, samples, config)
+        self.limits.append(dict(model.LIMITS))
         if drain_act:
             self.state.dpd_link.drain()
         self.state.pim_link.drain()
@@ -40,6 +45,8 @@ class Case:
         self.configs.append(config)
         self.results.append(result)
         print(f"  capture {len(self.results)}: DPD cause {result.dpd.cause}, PIM cause {result.pim.cause}")
+        if model.LIMITS:
+            print(f"    limits reached: {', '.join(f'{name} {count}' for name, count in sorted(model.LIMITS.items()))}")
         return result
 
     def finish(self):
@@ -76,6 +83,9 @@ def write_case(case, directory):
     if case.alternate is not None:
         results, state = case.alternate
         write_lines(os.path.join(folder, "expected_alt.hex"), expected_lines(results, state))
+    if case.phase_table:
+        lines = [f"{word:08x}" for row in case.phase_table for word in row]
+        write_lines(os.path.join(folder, "phase.hex"), lines)
     print(f"  wrote {folder}")
 
 
@@ -184,7 +194,100 @@ def config_race():
     return case
 
 
-CASES = [workload, converge, cw_tone, muted, saturate, overrun, config_race]
+# Captures at a non-zero NCO phase
+# Each capture is triggered a known number of sample edges after the pim_nco_sync mark of the
+# last restart, so sample 0 has the phase NCO_FREQ times that count. A new word restarts the
+# NCO, and the next capture clears the PIM R, as restart_nco gives it. Capture 4 keeps the word
+# of capture 3, so it counts from the same mark and scales R. 0xFFABCDEF lies within 0.2% of
+# 0xFFFFFFFF, the largest value of the 32-bit register, and still turns the phasor by a sixth of
+# a turn over the capture.
+PHASE_CAPTURES = [
+    (0x0535_5555, 0, 400),
+    (0x2E8B_A2E9, 1, 400),
+    (0x9C4F_1A37, 2, 400),
+    (0x9C4F_1A37, 3, 14000),
+    (0xFFAB_CDEF, 2, 200),
+]
+
+
+def trigger_count(freq, quadrant, first):
+    """First count from first on at which sample 0 lies well inside the quadrant."""
+    count = first
+    while True:
+        phase = (freq * count) & 0xFFFFFFFF
+        if phase >> 30 == quadrant and 2**27 <= phase & 0x3FFFFFFF < 7 * 2**27:
+            return count, phase
+        count += 1
+
+
+def nco_phase():
+    rng = np.random.default_rng(108)
+    case = Case("nco_phase", model.Config(ctrl=model.CTRL_PIM_EN), flags=FLAG_PHASE_TABLE)
+    w_true = model.true_pim_set(rng)
+    mark_freq = None
+    last_count = 0
+    for freq, quadrant, first in PHASE_CAPTURES:
+        restart = freq != mark_freq
+        count, phase = trigger_count(freq, quadrant, first if restart else last_count + first)
+        mark_freq = freq
+        last_count = count
+        phase_list = model.phases(phase - model.HISTORY * freq, freq, model.HISTORY + model.SAMPLES)
+        config = model.Config(ctrl=model.CTRL_PIM_EN, nco_freq=freq)
+        case.phase_table.append((freq, count, phase, int(restart)))
+        print(f"  NCO_FREQ 0x{freq:08x}, trigger {count} edges after the mark, sample 0 phase 0x{phase:08x}"
+              f"{', restart' if restart else ''}")
+        result = case.run(model.make_capture(rng, w_true, case.state.held(), phase=phase_list), config)
+        if result.pim_cleared != restart:
+            raise ValueError("PIM clear does not follow the NCO restart")
+        print(f"    PIM set against the true set: {distance(result.pim.coefficients, w_true):.1f} dB")
+    case.finish()
+    return case
+
+
+# Cases at the arithmetic limits
+# The model's limit counters (LIMITS) count the values that each saturation changed, the
+# generator prints them for every capture, and a case that no longer reaches its limit stops it.
+
+# beta_limit: BETA 0x1FFFF, the largest 17-bit value, at -3 dBFS. In capture 3 the DPD set
+# saturates 164 rotated R words on the positive side and 3 R words of its scaling by BETA, and
+# both sets stay good. Captures 1 and 2 reach no limit.
+def beta_limit():
+    rng = np.random.default_rng(109)
+    case = Case("beta_limit", model.Config(beta=0x1FFFF))
+    w_true = model.true_pim_set(rng)
+    for _ in range(3):
+        case.run(model.make_capture(rng, w_true, case.state.held(), level_dbfs=-3.0))
+    case.finish()
+    if "rotated R positive" not in case.limits[-1]:
+        raise ValueError("beta_limit no longer saturates a rotated R word")
+    return case
+
+
+# product_limit: basis terms 1 and 2 are term 0 plus small independent signals, and the true set
+# weights them +W and -W on tap 0. Back-substitution of row 0 then multiplies R words close to the
+# norm of column 0 by about 30.0, so one product saturates positive and one negative while their
+# sum, the divisions and every R word stay in range. Capture 1 (W 8.0) is good and sent, and
+# capture 2 (W 30.0) has the saturation cause from its products alone.
+def product_limit():
+    rng = np.random.default_rng(110)
+    case = Case("product_limit", model.Config(ctrl=model.CTRL_PIM_EN))
+    count = model.HISTORY + model.SAMPLES
+    for weight in (8, 30):
+        actuator = model.clip_envelope(model.band_limited(rng, count, -9.0))
+        base = model.band_limited(rng, count, -8.0)
+        basis = [base, base + model.band_limited(rng, count, -50.0), base + model.band_limited(rng, count, -50.0),
+                 model.band_limited(rng, count, -50.0)]
+        w_true = model.zero_set()
+        w_true[1] = (weight * model.COEFFICIENT_ONE, 0)
+        w_true[2] = (-weight * model.COEFFICIENT_ONE, 0)
+        case.run(model.make_capture(rng, w_true, case.state.held(), actuator=actuator, basis=basis))
+    case.finish()
+    if set(case.limits[-1]) != {"product positive", "product negative"} or case.results[-1].pim.cause != 4:
+        raise ValueError("product_limit no longer saturates products alone")
+    return case
+
+
+CASES = [workload, converge, cw_tone, muted, saturate, overrun, config_race, nco_phase, beta_limit, product_limit]
 
 
 def main():

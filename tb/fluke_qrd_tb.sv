@@ -42,10 +42,11 @@ module fluke_qrd_tb;
   localparam logic [31:0] STATUS_PIM_PENDING = 32'h2;
 
   // Case files
-  localparam int MAX_CAPTURES = 4;
+  localparam int MAX_CAPTURES = 6;
   localparam int CASE_FLAG_PHASE_ZERO = 1;
   localparam int CASE_FLAG_ACT_READY_LOW = 2;
   localparam int CASE_FLAG_BETA_RACE = 4;
+  localparam int CASE_FLAG_PHASE_TABLE = 8;
 
   // Links, in the order of the expected files
   localparam int DPD = 0;
@@ -123,7 +124,11 @@ module fluke_qrd_tb;
   logic [223:0] samples [0:MAX_CAPTURES*128-1];
   logic [39:0] expected [0:MAX_CAPTURES*34-1];
   logic [39:0] expected_alt [0:MAX_CAPTURES*34-1];
+  logic [31:0] phase_table [0:MAX_CAPTURES*4-1];
   int case_captures;
+
+  // Restart mark that the captures of a phase table count from
+  longint phase_mark = -1;
 
   // Sample stream
   int stream_base = 0;
@@ -638,6 +643,9 @@ module fluke_qrd_tb;
       expected[i] = '0;
       expected_alt[i] = '0;
     end
+    for (int i = 0; i < MAX_CAPTURES * 4; i++) begin
+      phase_table[i] = '0;
+    end
     $readmemh({folder, "/case.hex"}, case_words);
     case_captures = int'(case_words[0]);
     if (case_captures < 1 || case_captures > MAX_CAPTURES) begin
@@ -649,6 +657,9 @@ module fluke_qrd_tb;
     $readmemh({folder, "/expected.hex"}, expected);
     if ((case_words[5] & CASE_FLAG_BETA_RACE) != 0) begin
       $readmemh({folder, "/expected_alt.hex"}, expected_alt);
+    end
+    if ((case_words[5] & CASE_FLAG_PHASE_TABLE) != 0) begin
+      $readmemh({folder, "/phase.hex"}, phase_table);
     end
     note($sformatf("case %s: %0d captures, CTRL 0x%0h, BETA 0x%0h, NCO_FREQ 0x%0h, THRESH %0d, flags 0x%0h",
                    name, case_captures, case_words[1], case_words[2], case_words[3], case_words[4], case_words[5]));
@@ -874,6 +885,69 @@ module fluke_qrd_tb;
     end
   endtask
 
+  // Trigger a capture of a phase table a given number of edges after the restart mark
+  // A new word restarts the NCO once its copy reaches the sample clock, so the mark is taken from the marks
+  // recorded after the write. Sample 0 then has the phase NCO_FREQ times the count.
+  task automatic trigger_at_phase(input int capture);
+    logic [31:0] freq;
+    logic [31:0] phase;
+    longint count;
+    longint written;
+    longint target;
+    int waited;
+    freq = phase_table[capture * 4];
+    count = longint'(phase_table[capture * 4 + 1]);
+    phase = phase_table[capture * 4 + 2];
+    if (freq * 32'(count) !== phase) begin
+      fail($sformatf("case %s capture %0d: phase.hex gives phase 0x%08h, not NCO_FREQ times the count", case_name,
+                     capture + 1, phase));
+    end
+
+    // Restart the NCO with the new word
+    if (phase_table[capture * 4 + 3][0]) begin
+      written = smp_edges;
+      ahb_write(REG_NCO_FREQ, freq);
+      wait_config_copied();
+      waited = 0;
+      while (marks_since(written) == 0 && waited < 200) begin
+        @(negedge smp_clk);
+        waited++;
+      end
+      repeat (4) @(negedge smp_clk);
+      check_value($sformatf("pim_nco_sync marks after NCO_FREQ 0x%08h", freq), 32'(marks_since(written)), 32'd1);
+      phase_mark = last_mark();
+    end
+    if (phase_mark < 0) begin
+      fail($sformatf("case %s capture %0d: no restart mark to count from", case_name, capture + 1));
+      return;
+    end
+
+    // Trigger at the edge of the count
+    target = phase_mark + count;
+    if (smp_edges + 2 > target) begin
+      fail($sformatf("case %s capture %0d: edge %0d after the mark has passed before the solver was idle", case_name,
+                     capture + 1, count));
+      return;
+    end
+    while (smp_edges + 2 < target) begin
+      @(negedge smp_clk);
+    end
+
+    // Request after the stream process has run at this falling edge, so that the next one takes it
+    #0.1;
+    trigger_capture(capture);
+    check_value($sformatf("sample 0 edges after the mark, capture %0d", capture + 1), 32'(trigger_smp_edge - phase_mark),
+                32'(count));
+    note($sformatf("capture %0d: NCO_FREQ 0x%08h, sample 0 at %0d edges after the mark, phase 0x%08h", capture + 1,
+                   freq, count, phase));
+  endtask
+
+  task automatic check_capture_phase(input int capture);
+    logic [31:0] data;
+    ahb_read(REG_CAPTURE_PHASE, data);
+    check_value($sformatf("CAPTURE_PHASE of capture %0d", capture + 1), data, phase_table[capture * 4 + 2]);
+  endtask
+
   // One capture of the loaded case, with ready high on every link that the case does not hold low
   int sent_before [0:1];
   int solve_base = 0;
@@ -904,6 +978,8 @@ module fluke_qrd_tb;
         end
       join
       wait_config_copied();
+    end else if ((case_words[5] & CASE_FLAG_PHASE_TABLE) != 0) begin
+      trigger_at_phase(capture);
     end else begin
       trigger_capture(capture);
     end
@@ -942,6 +1018,9 @@ module fluke_qrd_tb;
       sent_before[link] = sets_due[link];
     end
     check_causes(capture, ctrl);
+    if ((case_words[5] & CASE_FLAG_PHASE_TABLE) != 0) begin
+      check_capture_phase(capture);
+    end
   endtask
 
   // A whole case, with those of its sets that sets selects
@@ -962,8 +1041,8 @@ module fluke_qrd_tb;
       fail($sformatf("case %s: case.hex gives no BETA to write at the trigger", name));
       return;
     end
-    if ((case_words[5] & CASE_FLAG_PHASE_ZERO) == 0 && (ctrl & CTRL_PIM_EN) != 0) begin
-      fail($sformatf("case %s: PIM words need every sample's NCO phase to be zero", name));
+    if ((case_words[5] & (CASE_FLAG_PHASE_ZERO | CASE_FLAG_PHASE_TABLE)) == 0 && (ctrl & CTRL_PIM_EN) != 0) begin
+      fail($sformatf("case %s: PIM words need a zero NCO phase or a phase table", name));
     end
     configure(ctrl | CTRL_ARM, case_words[2], case_words[3], case_words[4]);
     sent_before[DPD] = set_count[DPD];
@@ -3037,6 +3116,31 @@ module fluke_qrd_tb;
     end
   endtask
 
+  // PIM words at a non-zero NCO phase
+  task automatic test_nco_phase();
+    run_case("nco_phase", CTRL_PIM_EN);
+    check_value("PIM sets received", 32'(set_count[PIM]), 32'(case_captures));
+    check_register("TRIG_BUSY_COUNT", REG_TRIG_BUSY_COUNT, 32'h0);
+  endtask
+
+  // BETA at its largest value, saturated rotated R words and saturated back-substitution products
+  task automatic test_limits();
+    logic [31:0] data;
+    int sets_before;
+    run_case("beta_limit", CTRL_DPD_EN | CTRL_PIM_EN);
+    check_register("BETA", REG_BETA, 32'h1FFFF);
+
+    // Products that saturate make the second set singular, so only the first is sent
+    pulse_core_reset();
+    ahb_write(REG_IRQ_STATUS, 32'h3F);
+    solve_base = 0;
+    sets_before = set_count[PIM];
+    run_case("product_limit", CTRL_PIM_EN);
+    ahb_read(REG_IRQ_STATUS, data);
+    check_value("IRQ_STATUS.PIM_SINGULAR after the saturated products", data & IRQ_PIM_SINGULAR, IRQ_PIM_SINGULAR);
+    check_value("PIM sets received in case product_limit", 32'(set_count[PIM] - sets_before), 32'd1);
+  endtask
+
   // Marks of pim_nco_sync at or after an edge
   function automatic int marks_since(input longint first);
     int count;
@@ -3218,6 +3322,7 @@ module fluke_qrd_tb;
     reset_watch_armed = 1'b0;
     nco_sync_edges.delete();
     capture_edges.delete();
+    phase_mark = -1;
     for (int link = 0; link < 2; link++) begin
       ready_mode[link] = READY_HIGH;
       ready_budget[link] = -1;
@@ -3260,6 +3365,8 @@ module fluke_qrd_tb;
       "reset_link": return 60000.0;
       "reset_sync_edge": return 100000.0;
       "nco_sync": return 120000.0;
+      "nco_phase": return 250000.0;
+      "limits": return 200000.0;
       default: return 1000.0;
     endcase
   endfunction
@@ -3283,6 +3390,8 @@ module fluke_qrd_tb;
       "reset_link": test_reset_link();
       "reset_sync_edge": test_reset_sync_edge();
       "nco_sync": test_nco_sync();
+      "nco_phase": test_nco_phase();
+      "limits": test_limits();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
