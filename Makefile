@@ -34,7 +34,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 	FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 # The project's own sign-off checks
-OWN_CHECKS := check-scan-shift check-reset-x check-reset-edge check-grade check-clock-layers clock-report check-clock check-cells
+OWN_CHECKS := check-scan-shift check-reset-x check-reset-edge check-latency check-grade check-clock-layers clock-report check-clock check-cells
 
 .PHONY: all ci ci-flow signoff-fast early signoff $(OWN_CHECKS) grade synth floorplan pdn scan place cts-tree cts groute clock-route droute eco cells check-floorplan image routed-image clean-flow FORCE
 
@@ -223,6 +223,11 @@ check-reset-x:
 check-reset-edge:
 	@mkdir -p $(LOGS)
 	scripts/reset_edge.sh 2>&1 | tee $(LOGS)/reset_edge.log
+
+# Boundary-cell and internal-cell latency against the limits of the specification
+check-latency:
+	@mkdir -p $(LOGS)
+	scripts/cell_latency.sh 2>&1 | tee $(LOGS)/cell_latency.log
 
 # Grade settings in the constraints as the full sign-off run read them
 check-grade:
