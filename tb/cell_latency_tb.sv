@@ -156,10 +156,11 @@ module cell_latency_tb;
   endtask
 
   // Issue a processor read on every second cycle, as the schedule does, for a number of cycles
+  // Parity 0 puts the reads on the edges an even number of cycles after the boundary command.
   task automatic reads_every_second_cycle(input int cycles, input int parity);
     for (int i = 0; i < cycles; i++) begin
       @(negedge clk);
-      op_valid = ((edges + 1) % 2) == parity;
+      op_valid = (i % 2) == parity;
     end
     @(negedge clk);
     op_valid = 1'b0;
@@ -269,11 +270,13 @@ module cell_latency_tb;
     repeat (4) @(negedge clk);
 
     // Boundary cell, with the processor reads on either parity
+    // A processor takes its parameter copy only in the cycle after one of its reads, so the figure is
+    // the later of the two arrivals.
     $display("cell_latency: boundary cell");
     measure_boundary(0, boundary_even);
     repeat (20) @(negedge clk);
     measure_boundary(1, boundary_odd);
-    boundary_cycles = (boundary_even < boundary_odd) ? boundary_even : boundary_odd;
+    boundary_cycles = (boundary_even > boundary_odd) ? boundary_even : boundary_odd;
 
     // Internal cell
     repeat (20) @(negedge clk);
