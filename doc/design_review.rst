@@ -26,7 +26,8 @@ project's scripts.
        the second, and R' is written seven cycles after its read, on an odd
        cycle. The internal-cell latency becomes 7, within the bound of 8.
      - ``model/schedule.py --check`` (dependencies and port parity); bit-exact
-       coefficient comparison in every bench run
+       coefficient comparison in every bench run; ``make check-latency``
+       (internal-cell latency measured as 7 cycles)
    * - R2
      - With the NCO phase restarted at every capture, a 10 MHz offset and
        triggers 40.05 us apart make two captures disagree by pi, and the
@@ -36,7 +37,10 @@ project's scripts.
        the sample reset, the phase of each sample is stored in ``cap3``, and
        a change of ``NCO_FREQ`` clears the PIM set's R at the next capture.
      - ``+test=phase``: two captures at an unaligned spacing with a non-zero
-       frequency word, ``CAPTURE_PHASE`` difference checked
+       frequency word, ``CAPTURE_PHASE`` difference checked;
+       ``+test=nco_phase``: PIM words of five captures at known non-zero
+       phases in every quadrant, one of them 14,404 samples after its
+       restart with R scaled
    * - R3
      - The residual comes after the canceller, so solving on it gives the
        increment. With beta = 0.9 the canceller settles at half the true
@@ -97,7 +101,8 @@ project's scripts.
        coefficient saturates the output format. A singular set is reported
        and not sent.
      - ``+test=singular`` with the ``cw_tone``, ``muted`` and ``saturate``
-       cases
+       cases; ``+test=limits`` with the ``product_limit`` case (saturation
+       from back-substitution products alone)
    * - R9
      - An access to core state during a core reset alone was never
        acknowledged, so ``ahb_hreadyout`` stayed low for the whole reset and
@@ -225,4 +230,5 @@ and the table below keeps them.
        from zero at a sample marked by the registered output
        ``pim_nco_sync``, from which the canceller starts its NCO. A restart
        also clears the PIM R at the next PIM capture.
-     - ``+test=nco_sync``; ``+test=phase``
+     - ``+test=nco_sync``; ``+test=phase``; ``+test=nco_phase`` (trigger
+       counted from the mark, PIM R cleared after each new word)

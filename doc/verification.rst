@@ -32,7 +32,8 @@ prints what it compared as well.
 one simulation, and each starts again from all three resets with the bench
 state cleared. The run passes only if every test in it passes. The sign-off
 bench allows twelve runs, so ``design.json`` groups the six tests of the
-second review in two such runs.
+second review in two such runs, and runs ``nco_phase`` after ``phase`` and
+``limits`` after ``config_race``.
 
 The ``reset_sync_edge`` test needs the reset edge watch. Build it with top
 ``reset_edge_tb`` and both bench files, then run it in the same way::
@@ -122,7 +123,8 @@ with a comment line.
        ``NCO_FREQ``, ``THRESH``, flags, the ``BETA`` written at the trigger
        of the last capture, and zero. Flag bit 0 says that every sample's
        NCO phase is zero, bit 1 that the actuator ready is held low, bit 2
-       that ``BETA`` is written at a trigger.
+       that ``BETA`` is written at a trigger, and bit 3 that ``phase.hex``
+       gives the NCO phase of each capture.
    * - ``samples.hex``
      - N x 128 lines of 224 bits, ``{res_sample, obs_sample, act_sample,
        act_basis}``, sample 0 first.
@@ -135,11 +137,25 @@ with a comment line.
    * - ``expected_alt.hex``
      - The same for the ``config_race`` case, with the new ``BETA`` taking
        effect one capture later.
+   * - ``phase.hex``
+     - N x 4 lines of 32 bits. For each capture, ``NCO_FREQ``, the number
+       of sample-clock edges from the restart mark to sample 0, the phase
+       of sample 0, and 1 if the word restarts the NCO.
 
 For every capture the bench compares each set that is sent with the words
 received on its link, and reads back ``DPD_NEWEST`` or ``PIM_NEWEST`` for a
 set that is not sent. It compares the ``STATUS`` cause of every set that the
 capture solves.
+
+A case with a phase table runs each capture at a known NCO phase. Before a
+capture whose word restarts the NCO, the bench waits until the solver is
+idle, writes ``NCO_FREQ`` and takes the one ``pim_nco_sync`` mark that
+follows. It then raises ``obs_trigger`` (with ``CTRL.ARM`` set) so that
+sample 0 is presented the given number of edges after the mark. A capture
+that keeps the word counts from the same mark. Sample 0 then has the phase
+``NCO_FREQ`` times the count, modulo 2**32, which ``CAPTURE_PHASE`` must
+show after the solve. The bench checks the count at which the trigger was
+taken and fails a capture whose edge has already passed.
 
 Runs
 ----
@@ -384,6 +400,21 @@ of the design review table.
        capture gives the ``workload`` set of cleared R.
      - R19
 
+   * - ``nco_phase``
+     - The five captures of the ``nco_phase`` case, PIM set only, each
+       triggered at a known count after a restart mark (see Captures at a
+       non-zero NCO phase). Every PIM word on the link, the ``STATUS``
+       cause, ``CAPTURE_PHASE``, one mark for each new word and no refused
+       trigger.
+     - R2, R19
+   * - ``limits``
+     - The ``beta_limit`` case with both sets, then after a core reset the
+       ``product_limit`` case with the PIM set only (see Cases at the
+       limits). Every word sent, ``PIM_NEWEST`` after the singular set, the
+       ``STATUS`` causes, ``BETA`` read back as 0x1FFFF and
+       ``IRQ_STATUS.PIM_SINGULAR``.
+     - R8
+
 Finding R1 is covered by the bit-exact comparison of every run. The DPD and
 PIM sets of a case do not depend on each other, so runs that need only one
 set enable only that one and compare only its words. The
@@ -410,6 +441,112 @@ they are, since the interface specification lists what the core reset clears
 and the samples are not among them. The whole-capture check relies on the
 specification's placement of R and u in the R SRAMs, with the diagonals in
 registers.
+
+Captures at a non-zero NCO phase
+--------------------------------
+
+The ``nco_phase`` case rotates the PIM basis at five frequency words. The
+starting phases lie in each of the four quadrants, at least an eighth of a
+quadrant from its edges. ``NCO_FREQ`` is an unsigned 32-bit increment, so
+the largest value that the register allows is 0xFFFFFFFF. Capture 5 uses
+0xFFABCDEF, within 0.13% of it, with every byte non-zero. That word carries
+through all 32 bits of the phase accumulator at every sample, and it still
+turns the phasor by about a sixth of a turn over the capture, so the rows
+of one capture see different rotations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture
+     - ``NCO_FREQ``
+     - Edges after the mark
+     - Phase of sample 0
+     - Quadrant
+     - PIM R
+   * - 1
+     - 0x05355555
+     - 400
+     - 0x235554D0
+     - 0
+     - Cleared (restart)
+   * - 2
+     - 0x2E8BA2E9
+     - 404
+     - 0x745D17B4
+     - 1
+     - Cleared (restart)
+   * - 3
+     - 0x9C4F1A37
+     - 404
+     - 0xACD55ECC
+     - 2
+     - Cleared (restart)
+   * - 4
+     - 0x9C4F1A37
+     - 14,404
+     - 0xD2BEFE9C
+     - 3
+     - Scaled by ``BETA``, same mark as capture 3
+   * - 5
+     - 0xFFABCDEF
+     - 219
+     - 0xB7F92B75
+     - 2
+     - Cleared (restart)
+
+The model clears the PIM R at the first capture after each new word, as the
+RTL must after every restart, and the generator stops if the two disagree.
+Each residual is made with the set that the canceller held, rotated at the
+phase of its sample. All five sets are good and match the model word for
+word, and each ``CAPTURE_PHASE`` read matches the table.
+
+On a copy of the RTL in which the sine and cosine generator is never
+started for the next PIM sample (mutant 94 of the draw with ``--seed 2``),
+``nco_phase`` fails at the first capture with all 16 words wrong, for
+example::
+
+    BENCH FAIL at 22225.154 ns: PIM set 1 word 0: 0xffe700076, expected 0x0002c0257 (case nco_phase capture 1)
+
+The ``workload`` run passes on that copy, because at a zero phase every
+phasor is the same.
+
+Cases at the limits
+-------------------
+
+Two cases reach limits that the other cases never reach. The model's limit
+counters (see the reference model) show what each capture reaches, and the
+generator stops if a case no longer reaches its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case and capture
+     - Stimulus
+     - Limit reached in the model
+     - ``STATUS`` cause
+   * - ``beta_limit`` 1 and 2
+     - ``BETA`` 0x1FFFF, the largest 17-bit value, both sets at -3 dBFS
+     - None
+     - 0 for both sets
+   * - ``beta_limit`` 3
+     - As above
+     - 164 rotated R words and 3 scaled R words of the DPD set saturate on
+       the positive side
+     - 0 for both sets, both sent
+   * - ``product_limit`` 1
+     - PIM basis terms 1 and 2 equal term 0 plus independent signals at
+       -50 dBFS, true set +8.0 and -8.0 on them
+     - None
+     - 0, sent
+   * - ``product_limit`` 2
+     - As above with +30.0 and -30.0
+     - One back-substitution product saturates positive and one negative,
+       in row 0. Their sum, the coefficients and every R word stay in range
+     - 4 (saturation), not sent
+
+The saturation cause of ``product_limit`` capture 2 therefore comes from
+the products alone, and ``PIM_NEWEST`` must still hold the set of capture 1.
+Both cases pass on the RTL of this checkout.
 
 Scan-mode repeat
 ----------------
@@ -475,13 +612,14 @@ Results
 -------
 
 All twelve runs of ``design.json`` pass on the RTL of this checkout with
-Verilator 5.046 (sign-off bench check on the bench of commit 6b6d0d2, 17 of
-17 items). The twelve runs simulated 40 us to 260 us each, 1,623 us
-together, and took 14.4 s of wall time together on a loaded machine. The
-longest run, that of ``pim_busy``, ``core_reset_pim`` and
-``smp_reset_pim``, took 2.1 s, ``core_reset`` took 1.6 s for 217 us and
-``registers_triggers`` 1.5 s for 182 us. Before the ``SOLVE_COUNT`` part
-and the scan-mode repeat were added, the runs simulated 1,478 us together.
+Verilator 5.046 (sign-off bench check on the bench of commit 7c1cca9, 17 of
+17 items). The twelve runs simulated 40 us to 260 us each, 1,904 us
+together, and took 13.7 s of simulation time together on a loaded machine.
+The longest run, that of ``pim_busy``, ``core_reset_pim`` and
+``smp_reset_pim``, took 1.8 s for 260 us. ``nco_phase`` adds 116 us to the
+run of ``phase`` (1.6 s together) and ``limits`` adds 165 us to that of
+``config_race`` (1.8 s together). Before these two tests were added, the
+runs simulated 1,623 us together.
 ``reset_sync_edge`` under ``reset_edge_tb`` passes on the same bench, built
 with the commands of ``scripts/reset_edge.sh``.
 
@@ -513,9 +651,8 @@ of 30 mutants caught in all modules and 14 of 20 in control logic, and the
 gate-level simulation passed 24 of 24 items: every bench run on the
 synthesized and on the final netlist.
 
-Among the points that no run reaches is the saturation flag of the
-back-substitution products, since no case saturates a product. The
-``config_race`` run sees the new ``BETA`` take effect at the capture after
+The saturation flag of the back-substitution products is reached only by
+``product_limit``. The ``config_race`` run sees the new ``BETA`` take effect at the capture after
 the one whose trigger it met. In the ``smp_reset`` run the capture cut by a
 sample reset one cycle after its last sample is solved. The ``STATUS`` read
 that meets a core reset in the ``core_reset`` run ends with ERROR after five
@@ -818,6 +955,54 @@ which the four synchronous resets of the sample-clock half of
     reset_x: a control output is unknown after its reset
     RESET_X FAIL
 
+Cell latency
+------------
+
+The two latency bounds of the architecture are measured on the cells
+themselves, because the sign-off bench sees only the ports of the block.
+``make check-latency`` runs ``scripts/cell_latency.sh``, which compiles
+``tb/cell_latency_tb.sv`` with ``qrd_boundary``, ``qrd_rotate``, their
+package, clock gate, reciprocal square root and SRAM wrapper (the files of
+``design.json``) and the SRAM model in Icarus Verilog 13, and runs it with
+``vvp``. ``make signoff`` runs it among its own checks.
+
+The bench puts one register between the boundary cell's output and the
+processor's operand inputs, because ``qrd_sequencer`` loads
+``rot_opr_c`` and ``rot_opr_s`` from that output in the same way. The
+boundary-cell latency counts the clock edges from the edge that takes a
+ROTATE command to the edge at which the processor's own parameter copy
+holds the new c and s. It is measured with the processor reading on even
+and on odd cycles after the command (16 and 15 edges). A processor takes
+its copy only in the cycle after one of its reads, so the larger count is
+the figure. The internal-cell
+latency counts the edges from the SRAM read of an R word to the later of
+x' in the output register and the write of R'. The script prints both
+figures and fails when one is above its limit, when a figure is missing or
+when the compilation fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - ``boundary_latency_cycles`` (13 edges to the boundary output, one to
+       the operand register, one or two to the processor's copy)
+     - 16
+     - 17
+   * - ``internal_latency_cycles`` (x' after 5 edges, R' written after 7)
+     - 7
+     - 8
+
+The check passes on the RTL of this checkout. ``BOUNDARY_LIMIT`` and
+``INTERNAL_LIMIT`` override the limits, only to show that the check fails.
+With the limits at 15 and 6, one cycle below the figures, it ends with::
+
+    cell_latency: boundary-cell latency 16 cycles is above the limit of 15
+    cell_latency: internal-cell latency 7 cycles is above the limit of 6
+    cell_latency: a latency is above its limit
+    CELL_LATENCY FAIL
+
 Scan shift simulation
 ---------------------
 
@@ -866,10 +1051,6 @@ Not covered
 
 These behaviours are not checked by any run:
 
-- PIM words at a non-zero NCO phase, because no case has one. The PIM
-  words of the ``phase`` run are compared with the read-back buffers only.
-- Positive saturation of a rotated value, and ``BETA`` at its largest
-  value, because no case reaches them.
 - The time that a capture with both sets disabled takes, and whether it
   counts as a solve.
 - ``scan_en`` at 1. The scan shift simulation covers scan.
@@ -877,6 +1058,9 @@ These behaviours are not checked by any run:
   just before a ``pim_nco_sync`` mark.
 - Whether a ``TRIGGER`` write that reaches the sample clock while the
   capture FIFO is still in reset is counted.
+- Saturation of a rotated value in the PIM set, and of a PIM term after
+  the NCO rotation. ``beta_limit`` saturates rotated R words of the DPD set
+  only.
 - ``BETA`` after a fabric reset. The captures after it check the enables,
   ``THRESH`` and ``NCO_FREQ``, but their DPD words are not compared.
 - The reset edge watch runs only under ``reset_edge_tb``, outside the

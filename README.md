@@ -16,13 +16,15 @@ long-life grade, with eight `fakeram7_128x64` SRAMs.
 The figures come from run release_1_1 (`runs/release_1_1.rst`), the
 release run of release 1.1: one `make signoff SIGNOFF_JOBS=12
 SIGNOFF_ARGS=--record` from a clean clone of commit e1815ff with an empty
-`build/`, on the frozen RTL of commit c3f4727.
+`build/`, on the frozen RTL of commit c3f4727. The two latencies are
+measured on the cells by `make check-latency`, which that run did not yet
+have.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Solve time, trigger to last coefficient (`bench_solve_cycles`) | at most 37,000 core cycles | 35,428 | release_1_1, e1815ff |
-| Boundary-cell latency, input to parameters at the processors | at most 17 cycles | 16 | signoff_fourth, b0a7439 |
-| Internal-cell latency, R read to rotated output | at most 8 cycles | 7 | signoff_fourth, b0a7439 |
+| Boundary-cell latency, input to parameters at the processors | at most 17 cycles | 16 | `make check-latency`, b38e824 |
+| Internal-cell latency, R read to rotated output | at most 8 cycles | 7 | `make check-latency`, b38e824 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 16 | release_1_1, e1815ff |
 | Coverage, lines / branches | 90% / 90% | 99.2% / 98.9% | release_1_1, e1815ff |
 | Cells (`NUM_ROT` = 2) | about 52,000 (ceiling 104,000, size check 1.5 times) | 112,940 at synthesis, 142,912 placed cells after the ECO | release_1_1, e1815ff |
