@@ -635,13 +635,20 @@ with the commands of ``scripts/reset_edge.sh``.
    * - ``SOLVE_CYCLES`` register (workload run)
      - 35,360
      -
-   * - Lines of the RTL reached by the twelve runs (sign-off coverage check)
-     - 99.2%
+   * - Lines of the RTL reached by the twelve runs (sign-off coverage check,
+       1,707 of 1,717)
+     - 99.4%
      - 90%
    * - Branches of the RTL reached by the twelve runs (sign-off coverage
-       check)
-     - 98.9%
+       check, 808 of 814)
+     - 99.3%
      - 90%
+
+The coverage check ran on the bench of commit 1ca802d. Before the
+``nco_phase`` and ``limits`` tests it gave 99.2% of lines and 98.9% of
+branches. Among the six branches still not reached are the saturation of a
+back-substitution sum in ``qrd_backsub`` and both sides of the 24-bit
+saturation in ``qrd_basis``, which no case reaches.
 
 In the sign-off runs of runs release_1_0 (commit 3a83817),
 signoff_third (commit 851254b) and signoff_fourth (sign-off at commit
@@ -1058,9 +1065,11 @@ These behaviours are not checked by any run:
   just before a ``pim_nco_sync`` mark.
 - Whether a ``TRIGGER`` write that reaches the sample clock while the
   capture FIFO is still in reset is counted.
-- Saturation of a rotated value in the PIM set, and of a PIM term after
-  the NCO rotation. ``beta_limit`` saturates rotated R words of the DPD set
-  only.
+- Saturation of a rotated value in the PIM set, of a row term in the
+  basis unit (a DPD term, a PIM term after the NCO rotation or the rebuilt
+  target), and of a back-substitution sum. ``beta_limit`` saturates rotated
+  R words of the DPD set only, and ``product_limit`` keeps its sums in
+  range.
 - ``BETA`` after a fabric reset. The captures after it check the enables,
   ``THRESH`` and ``NCO_FREQ``, but their DPD words are not compared.
 - The reset edge watch runs only under ``reset_edge_tb``, outside the
