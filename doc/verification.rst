@@ -831,6 +831,15 @@ alone with ``signoff run signoff/fluke_qrd.toml --only mutants``.
        (bench of commit 6b6d0d2)
      - 28
      - 16
+   * - Seed 2, bench of commit e39a264
+     - 28
+     - 17
+   * - Default, with ``nco_phase`` and ``limits`` (bench of commit 1ca802d)
+     - 28
+     - 16
+   * - Seed 2, with ``nco_phase`` and ``limits`` (bench of commit 1ca802d)
+     - 28
+     - 18
 
 With the second review's RTL and the bench before its tests, the default
 draw gave 13 control mutants. The tests added two catches: the scan-mode
@@ -864,6 +873,17 @@ clear condition) and four in control logic (the core read address,
 described below with the survivors of the other draws. The check took
 515 s with three cores.
 
+On the bench of commit 1ca802d the default draw leaves the same six
+survivors (numbers 8, 22, 100, 101, 104 and 107), and took 429 s with four
+cores. The draw with ``--seed 2`` leaves four, two over all modules (21, the
+reset of the diagonal registers, and 25, ``done_seen`` of the sequencer
+inverted) and two in control logic (98, the reset of the accumulate tags,
+and 109, the clear condition of the core ready count inverted). It took
+442 s. On the bench of commit e39a264 the same draw had also left 94, the
+start of the sine and cosine generator for the next PIM sample stuck at 0,
+which the run of ``phase`` and ``nco_phase`` now catches (see Captures at a
+non-zero NCO phase).
+
 These survivors of the draws are left, and no test at the ports can
 catch them:
 
@@ -880,7 +900,12 @@ catch them:
   result, eight cycles after it sends the product, which is the cycle
   right after the processor has written the flag. No R write-back shares the
   processor in the solve phase, so no product is delayed and the held
-  value is never read.
+  value is never read. ``product_limit``, which saturates products on both
+  processors, does not change this. A copy of the RTL with the held value
+  forced to 1 on both processors passes ``limits``, ``singular`` and
+  ``workload``. A copy in which the flag never rises fails ``limits``
+  (``PIM_NEWEST`` holds a set solved with wrong sums), and passes every
+  earlier run.
 - The address of a core read loaded again in the later steps of its
   handshake. The fabric side holds the address from the address phase
   until the acknowledge, and the slave keeps ``ahb_hreadyout`` low until
@@ -915,9 +940,9 @@ catch them:
   ignored until then as well, because the copy of ``CTRL.ARM`` returns to
   0 in the reset.
 
-One more survivor needs a case: the start of the sine and cosine generator
-for the next PIM sample. Every case has a zero NCO phase, so a stale phasor
-gives the same words.
+One survivor is left without an analysis: ``done_seen`` of the sequencer
+inverted, from the draw with ``--seed 2``. Its effect at the ports has not
+been worked out, and no test targets it yet.
 
 Four-state reset simulation
 ---------------------------
