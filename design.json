@@ -78,7 +78,7 @@
       "+test=singular",
       "+test=phase,nco_phase",
       "+test=core_reset",
-      "+test=smp_reset",
+      "+test=smp_reset,smp_reset_rows",
       "+test=fab_reset",
       "+test=registers_triggers",
       "+test=pim_busy,core_reset_pim,smp_reset_pim",

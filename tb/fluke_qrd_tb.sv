@@ -3116,6 +3116,34 @@ module fluke_qrd_tb;
     end
   endtask
 
+  // A sample reset after the forgetting pass of a one-set capture and before its last sample
+  // The pass of one set is shorter than the capture, so the sequencer waits for the capture's end when the abort
+  // arrives, and rows must not have started.
+  task automatic test_smp_reset_rows();
+    int solves;
+    load_case("workload");
+    link_quiet[PIM] = 1'b1;
+    configure(CTRL_ARM | CTRL_DPD_EN, case_words[2], 32'h0, case_words[4]);
+    trigger_capture(0);
+    repeat (104) @(negedge smp_clk);
+    smp_rst_n = 1'b0;
+    note("sample reset asserted at sample 105 of the capture");
+    repeat (10) @(negedge smp_clk);
+    smp_rst_n = 1'b1;
+    note("sample reset released");
+
+    // The aborted capture gives no solve, and the next one starts from the R that it found
+    wait_config_copied();
+    wait_idle(20000.0);
+    read_field(REG_SOLVE_COUNT, 0, 16, solves);
+    check_value("SOLVE_COUNT after the capture aborted in its last samples", 32'(solves), 32'h0);
+    check_register("STATUS after the aborted capture", REG_STATUS, 32'h0);
+    trigger_capture(0);
+    wait_sets(DPD, 1, 60000.0);
+    compare_set(DPD, 0, 0);
+    check_value("DPD sets received", 32'(set_count[DPD]), 32'd1);
+  endtask
+
   // PIM words at a non-zero NCO phase
   task automatic test_nco_phase();
     run_case("nco_phase", CTRL_PIM_EN);
@@ -3366,6 +3394,7 @@ module fluke_qrd_tb;
       "reset_sync_edge": return 100000.0;
       "nco_sync": return 120000.0;
       "nco_phase": return 250000.0;
+      "smp_reset_rows": return 100000.0;
       "limits": return 200000.0;
       default: return 1000.0;
     endcase
@@ -3391,6 +3420,7 @@ module fluke_qrd_tb;
       "reset_sync_edge": test_reset_sync_edge();
       "nco_sync": test_nco_sync();
       "nco_phase": test_nco_phase();
+      "smp_reset_rows": test_smp_reset_rows();
       "limits": test_limits();
       default: fail($sformatf("unknown test %s", name));
     endcase
