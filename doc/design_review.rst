@@ -81,7 +81,9 @@ project's scripts.
        asserts, each half stays in reset until it has seen the other half's
        reset, and a link keeps valid low until both halves are out of reset.
      - ``+test=core_reset`` and ``+test=smp_reset``: each reset alone in
-       mid-traffic, with a transfer in the first cycle after it ends
+       mid-traffic, with a transfer in the first cycle after it ends;
+       ``+test=smp_reset_rows``: a sample reset in the last samples of a
+       one-set capture
    * - R7
      - Flip-flops behind a clock gate that is closed at power-up never see
        their synchronous reset, so the link valid outputs and ``irq`` stay

@@ -32,8 +32,9 @@ prints what it compared as well.
 one simulation, and each starts again from all three resets with the bench
 state cleared. The run passes only if every test in it passes. The sign-off
 bench allows twelve runs, so ``design.json`` groups the six tests of the
-second review in two such runs, and runs ``nco_phase`` after ``phase`` and
-``limits`` after ``config_race``.
+second review in two such runs, and runs ``nco_phase`` after ``phase``,
+``limits`` after ``config_race`` and ``smp_reset_rows`` after
+``smp_reset``.
 
 The ``reset_sync_edge`` test needs the reset edge watch. Build it with top
 ``reset_edge_tb`` and both bench files, then run it in the same way::
@@ -273,6 +274,14 @@ of the design review table.
        sample of a capture. The capture may be dropped or solved, the link
        must send its last set again, and the capture after it must be
        solved.
+     - R6
+   * - ``smp_reset_rows``
+     - A DPD-only capture of the ``workload`` case with a sample reset at
+       its sample 105. The forgetting pass of one set ends before the
+       capture does, so the abort reaches the sequencer while it waits for
+       the last sample. The capture must give no solve, ``STATUS`` must
+       read 0 once the set of zeros is taken, and the next capture must give
+       the case's set.
      - R6
    * - ``fab_reset``
      - A fabric reset during the second solve of the ``converge`` case,
@@ -612,14 +621,15 @@ Results
 -------
 
 All twelve runs of ``design.json`` pass on the RTL of this checkout with
-Verilator 5.046 (sign-off bench check on the bench of commit 7c1cca9, 17 of
-17 items). The twelve runs simulated 40 us to 260 us each, 1,904 us
-together, and took 13.7 s of simulation time together on a loaded machine.
-The longest run, that of ``pim_busy``, ``core_reset_pim`` and
-``smp_reset_pim``, took 1.8 s for 260 us. ``nco_phase`` adds 116 us to the
-run of ``phase`` (1.6 s together) and ``limits`` adds 165 us to that of
-``config_race`` (1.8 s together). Before these two tests were added, the
-runs simulated 1,623 us together.
+Verilator 5.046 (sign-off bench check on the bench of commit 4ee16a2, 17 of
+17 items). The twelve runs simulated 40 us to 260 us each, 1,925 us
+together, and took 18.8 s of simulation time together on a loaded machine
+(13.7 s on the bench of commit 7c1cca9, which lacked ``smp_reset_rows``).
+The longest run, that of ``config_race`` and ``limits``, took 3.1 s for
+246 us. ``nco_phase`` adds 116 us to the run of ``phase``, ``limits`` adds
+165 us to that of ``config_race`` and ``smp_reset_rows`` 21 us to that of
+``smp_reset``. Before these three tests were added, the runs simulated
+1,623 us together.
 ``reset_sync_edge`` under ``reset_edge_tb`` passes on the same bench, built
 with the commands of ``scripts/reset_edge.sh``.
 
@@ -840,6 +850,9 @@ alone with ``signoff run signoff/fluke_qrd.toml --only mutants``.
    * - Seed 2, with ``nco_phase`` and ``limits`` (bench of commit 1ca802d)
      - 28
      - 18
+   * - Seed 2, with ``smp_reset_rows`` as well (bench of commit 4ee16a2)
+     - 29
+     - 18
 
 With the second review's RTL and the bench before its tests, the default
 draw gave 13 control mutants. The tests added two catches: the scan-mode
@@ -884,6 +897,20 @@ start of the sine and cosine generator for the next PIM sample stuck at 0,
 which the run of ``phase`` and ``nco_phase`` now catches (see Captures at a
 non-zero NCO phase).
 
+``done_seen`` of the sequencer inverted (25 of the draw with ``--seed 2``)
+survived both benches until ``smp_reset_rows`` was added. The forgetting
+pass of one set is shorter than a capture, so the sequencer waits for the
+capture's last sample, and with the flag inverted it starts the rows at
+once and no longer sees an abort. On the bench of commit 4ee16a2 the draw
+with ``--seed 2`` catches it in the run of ``smp_reset`` and
+``smp_reset_rows`` and leaves three survivors (21, 98 and 109), in 422 s.
+On a copy of the RTL in which the sequencer reads the flag inverted,
+``smp_reset_rows`` fails with::
+
+    BENCH FAIL at 20844.878 ns: STATUS 0x00000001: solver not idle after 20000 ns
+
+and ``smp_reset``, ``phase`` and ``workload`` pass.
+
 These survivors of the draws are left, and no test at the ports can
 catch them:
 
@@ -903,9 +930,9 @@ catch them:
   value is never read. ``product_limit``, which saturates products on both
   processors, does not change this. A copy of the RTL with the held value
   forced to 1 on both processors passes ``limits``, ``singular`` and
-  ``workload``. A copy in which the flag never rises fails ``limits``
-  (``PIM_NEWEST`` holds a set solved with wrong sums), and passes every
-  earlier run.
+  ``workload``. A copy in which the flag never rises fails ``limits``,
+  because the set of capture 2 is then sent and ``PIM_NEWEST`` no longer
+  holds that of capture 1, and it passes ``singular``.
 - The address of a core read loaded again in the later steps of its
   handshake. The fabric side holds the address from the address phase
   until the acknowledge, and the slave keeps ``ahb_hreadyout`` low until
@@ -940,9 +967,6 @@ catch them:
   ignored until then as well, because the copy of ``CTRL.ARM`` returns to
   0 in the reset.
 
-One survivor is left without an analysis: ``done_seen`` of the sequencer
-inverted, from the draw with ``--seed 2``. Its effect at the ports has not
-been worked out, and no test targets it yet.
 
 Four-state reset simulation
 ---------------------------
