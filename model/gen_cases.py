@@ -198,7 +198,7 @@ def config_race():
 # Each capture is triggered a known number of sample edges after the pim_nco_sync mark of the
 # last restart, so sample 0 has the phase NCO_FREQ times that count. A new word restarts the
 # NCO, and the next capture clears the PIM R, as restart_nco gives it. Capture 4 keeps the word
-# of capture 3, so it counts from the same mark and scales R. 0xFFABCDEF lies within 0.2% of
+# of capture 3, so it counts from the same mark and scales R. 0xFFABCDEF lies within 0.13% of
 # 0xFFFFFFFF, the largest value of the 32-bit register, and still turns the phasor by a sixth of
 # a turn over the capture.
 PHASE_CAPTURES = [
