@@ -654,9 +654,9 @@ with the commands of ``scripts/reset_edge.sh``.
      - 99.3%
      - 90%
 
-The coverage check ran on the bench of commit 1ca802d. Before the
-``nco_phase`` and ``limits`` tests it gave 99.2% of lines and 98.9% of
-branches. Among the six branches still not reached are the saturation of a
+The coverage check gave these figures on the benches of commits 1ca802d
+and 4ee16a2. Before the ``nco_phase`` and ``limits`` tests it gave 99.2% of
+lines and 98.9% of branches. Among the six branches still not reached are the saturation of a
 back-substitution sum in ``qrd_backsub`` and both sides of the 24-bit
 saturation in ``qrd_basis``, which no case reaches.
 
@@ -850,6 +850,9 @@ alone with ``signoff run signoff/fluke_qrd.toml --only mutants``.
    * - Seed 2, with ``nco_phase`` and ``limits`` (bench of commit 1ca802d)
      - 28
      - 18
+   * - Default, with ``smp_reset_rows`` as well (bench of commit 4ee16a2)
+     - 28
+     - 16
    * - Seed 2, with ``smp_reset_rows`` as well (bench of commit 4ee16a2)
      - 29
      - 18
@@ -886,9 +889,9 @@ clear condition) and four in control logic (the core read address,
 described below with the survivors of the other draws. The check took
 515 s with three cores.
 
-On the bench of commit 1ca802d the default draw leaves the same six
-survivors (numbers 8, 22, 100, 101, 104 and 107), and took 429 s with four
-cores. The draw with ``--seed 2`` leaves four, two over all modules (21, the
+On the benches of commits 1ca802d and 4ee16a2 the default draw leaves the
+same six survivors (numbers 8, 22, 100, 101, 104 and 107), and took 429 s
+and 433 s with four cores. The draw with ``--seed 2`` leaves four, two over all modules (21, the
 reset of the diagonal registers, and 25, ``done_seen`` of the sequencer
 inverted) and two in control logic (98, the reset of the accumulate tags,
 and 109, the clear condition of the core ready count inverted). It took
