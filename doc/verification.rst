@@ -3,14 +3,15 @@ Fluke-QRD verification
 
 The block is verified at its ports by one self-checking testbench,
 ``tb/fluke_qrd_tb.sv``, and by a short four-state simulation of the resets,
-``scripts/reset_x.sh``. The two cell latencies of the architecture are
-measured by a unit testbench of the boundary cell and a rotate processor
-(see Cell latency). The testbench is written from the specification and
+``scripts/reset_x.sh``. The testbench is written from the specification and
 the interface specification alone. It never looks inside the design, and it
 takes every expected coefficient word from the reference model's cases in
 ``tests/cases/``. One check needs internal nets, the timing of the
 synchronized resets. It lives in a separate top, ``tb/reset_edge_tb.sv``,
-which wraps the testbench and is not part of the sign-off runs.
+which wraps the testbench and is not part of the sign-off runs. The two
+cell latencies of the architecture are measured by a unit testbench of the
+boundary cell and a rotate processor, which reads the processor's parameter
+registers by name (see Cell latency).
 
 Running the testbench
 ---------------------
