@@ -250,7 +250,7 @@ check-cells: $(FLOW)/final.odb
 # The RTL checks, the reset edge watch and the flow up to placement share
 # no files, so .ci/run builds this target with make -j. The flow keeps its
 # own thread counts, so CI places exactly what make signoff places.
-ci-flow: cells check-floorplan check-reset-edge
+ci-flow: cells check-floorplan check-reset-edge check-latency
 
 ci: signoff-fast ci-flow early
 

@@ -11,8 +11,11 @@ bench=$root/tb/cell_latency_tb.sv
 
 # Limits of the specification, in core cycles
 # The two variables exist only to show that the check fails on a figure above its limit.
-boundary_limit=${BOUNDARY_LIMIT:-17}
-internal_limit=${INTERNAL_LIMIT:-8}
+# A variable above the limit is ignored, so that it can never loosen the check.
+boundary_limit=17
+internal_limit=8
+if [ "${BOUNDARY_LIMIT:-17}" -lt "$boundary_limit" ]; then boundary_limit=$BOUNDARY_LIMIT; fi
+if [ "${INTERNAL_LIMIT:-8}" -lt "$internal_limit" ]; then internal_limit=$INTERNAL_LIMIT; fi
 
 fail() {
     echo "cell_latency: $1"
