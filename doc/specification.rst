@@ -541,16 +541,75 @@ delay chains.
 
 After the tree is legalized, the flow reports the longest leaf of each
 clock against the budget (``scripts/check_leaf_reach.tcl``), but does not
-stop on it. A tree built to the budget was run to sign-off once (run
-signoff_seventh): its sinks were clustered within 1.6 times the budget,
-each leaf beyond 90% of it was split into groups within 80% of it by
-copies of the leaf driver on the same input net, and every tree cell was
-legalized with two sites of padding on each side. The copies loaded the
-gated root nets with up to 22 more buffers over 45 to 80 um, which broke
-the 80 ps data slew limit at their inputs, and the core clock's
-insertion delay and skew went over their limits (415.2 and 75.1 ps after
-routing). The flow therefore builds the tree described above, and the
-leaves that only M5 can carry are an open item of the clock-layer report.
+stop on it. The tree described above leaves 346 core-clock and 91
+sample-clock leaves beyond the budget (longest 52.7 um). Most of them
+belong to clock gates of 40 to 60 registers, to which the builder gives
+four leaves whatever the clustering diameter, and the rest to clusters
+that the builder spreads over more than 28 um.
+
+Tree built to the leaf reach budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two plans to bring every leaf within the budget were judged at the tree
+stage and not taken into the flow. The first, run to sign-off in run
+signoff_seventh, clustered the sinks within 1.6 times the budget and split
+each leaf beyond 90% of it by copies of the leaf driver. The copies loaded
+the gated root nets with up to 22 more buffers, which broke the 80 ps data
+slew limit at their inputs, and the core clock's insertion delay and skew
+went over their limits (415.2 and 75.1 ps after routing).
+
+The second plan copies the clock gates before the tree is built, so that
+the builder drives and balances the copies. Its levels, from each clock
+pin to its leaves, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Driver
+     - Placement
+   * - Pin wire
+     - ``BUFx12f`` beside the pin, one more every 50 um
+     - From the north edge to the root
+   * - Root and trunk
+     - The builder's ``BUFx12f`` levels, every 70 um, and its delay buffers
+     - Over the registers of the clock
+   * - Clock gate copies
+     - ``ICGx2`` (eight sinks or fewer) or ``ICGx4``, one copy of each gate
+       for every 14 um square that holds some of its registers
+     - At the mean position of the clock pins in the square, then
+       legalized, as sinks of the parent tree
+   * - Leaf
+     - ``BUFx8`` or ``BUFx12f``, one for each cluster of at most 16
+       registers within 14 um, or the gate copy itself
+     - At its cluster or square
+
+A leaf driver at its cluster reaches at most 14 um, and the gates of the
+capture SRAMs are placed at the SRAM clock pins. At SS with the grade's
+derates, on the tree stage's wire estimate, the levels add up as follows
+for the latest ungated register (run X of the clock trials, in ps): 10 at
+the pin, 51 for the two pin repeaters, 17 for the builder's register root,
+131 for three trunk levels, 45 for the leaf driver, 255 in all. The gated
+branches add the gate copy and its leaf to a trunk of the same depth,
+and the builder pads the register branches to meet them. The plan is
+judged against the specification's 400 ps insertion delay and 5% skew as
+they stand, since the copies give no reason to change the derate that
+launch and capture do not share, nor the latency that the chip top
+balances to.
+
+The copies bring the leaves within the budget but for one core-clock leaf
+(21.6 um) and two sample-clock leaves. They also put every gate copy, 1,064
+of them on the core clock, on the builder's tree of clock gates, which
+needs levels of its own. That tree and the padding of the register tree
+to match it cost 33 to 39 ps of core-clock insertion delay and 9 to 13 ps
+of skew at the tree stage (468.3 and 80.1 ps against 429.2 and 67.0 ps for
+the flow's tree on the same estimate, which reads 29 ps above the routed
+figure). Trimming the delay buffers from the top of the tree down, and
+letting the copies of up to 12 registers drive them without a buffer, did
+not win the delay back. The flow therefore keeps the tree described above,
+and the leaves that only M5 can carry stay an open item of the
+clock-layer report. The runs are recorded in ``runs/clock_trials.rst``,
+section Clock gates copied per register square.
 
 Before the tree is built, every clock gate is resized from the
 ``ICGx1_ASAP7_75t_R`` that synthesis maps to an SLVT ``ICGx2`` (eight sinks

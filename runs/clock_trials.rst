@@ -810,3 +810,137 @@ add the levels and balance them, rather than after it. The builder's
 own clustering within 22.4 um (1.6 times the budget) did not do that: in
 run signoff_seventh's tree stage, 496 of its leaf nets were still beyond
 90% of the budget, and the split added 859 drivers.
+
+Clock gates copied per register square
+--------------------------------------
+
+This trial builds the leaf reach budget into the tree, as the plan in the
+specification's section Clock tree gives it. Before the tree is built,
+``runs/clock_trials/clock_gate_copies.tcl`` copies each clock gate once for
+every 14 um square of the grid that holds some of its registers, places
+each copy at the mean position of its registers, moves their clock pins to
+the copy's output and legalizes the design. The builder then balances the
+copies as sinks of the parent tree. The builder's clustering was also set
+tighter in most of the runs. ``runs/clock_trials/cts_gate_copies.patch``
+gives the change to the tree stage, which takes ``GATE_SQUARE``,
+``GATE_MOST`` (the most registers that a copied gate may have),
+``CTS_DIAMETER`` and ``CTS_SIZE``. ``GATE_DIRECT`` gives the builder only
+the clock pins' nets and the gate outputs with more registers than its
+value, so that the other gate copies drive their registers without a
+buffer. With ``TRIM_TOP`` set, the delay
+buffers are trimmed from the top of the tree down instead of chain by
+chain: a buffer goes when every sink below it still arrives at least
+20 ps after the target. Runs T, U and V placed the copies from the
+registers' origins and left a gate whose registers share one square where
+it was. Run X places them from the clock pins and moves every such gate to
+its registers, so that the capture SRAMs' gates sit at the SRAM clock
+pins.
+
+Each run started from run release_1_1's placed database in a clone of
+commit e39a264, four threads, about 6 minutes for the tree and 3 for the
+checks. The leaf reach comes from ``scripts/check_leaf_reach.tcl`` and the
+insertion delay and skew from ``scripts/check_clock.tcl`` at SS, both on
+the tree stage database with the wires estimated on M5 (the latter's
+figures are about 30 ps above the routed ones: 429.2 ps for release 1.1's
+tree here, 399.8 ps at sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gate copies
+     - Clustering
+     - Core leaves, over 14 um, longest
+     - Sample leaves, over 14 um, longest
+     - Core insertion delay, skew (ps)
+     - Sample insertion delay, skew (ps)
+   * - Release 1.1
+     - none
+     - 30 um, 24 sinks
+     - 783, 346, 52.7 um
+     - 115, 91, 39.3 um
+     - 429.2, 67.0
+     - 282.2, 56.2
+   * - W
+     - none
+     - 18 um, 16 sinks
+     - 984, 299, 52.2 um
+     - 178, 77, 24.0 um
+     - 429.5, 66.9
+     - 275.0, 31.4
+   * - T
+     - 1176, every gate
+     - 30 um, 24 sinks
+     - 2484, 35, 30.5 um
+     - 351, 8, 38.0 um
+     - 462.3, 76.3
+     - 284.3, 56.3
+   * - U
+     - 1176, every gate
+     - 18 um, 16 sinks
+     - 2582, 15, 23.5 um
+     - 366, 6, 20.9 um
+     - 462.3, 76.3
+     - 285.3, 35.6
+   * - V
+     - gates of up to 64 registers
+     - 18 um, 16 sinks
+     - 2300, 40, 23.5 um
+     - 180, 77, 24.0 um
+     - 492.7, 81.3
+     - 293.2, 29.6
+   * - X, trim from the top
+     - every gate, from the clock pins
+     - 14 um, 16 sinks
+     - 2609, 1, 21.6 um
+     - 369, 2, 20.9 um
+     - 468.3, 80.1
+     - 285.9, 36.5
+   * - Y, trim from the top
+     - none
+     - 30 um, 24 sinks
+     - 783, 346, 52.7 um
+     - 115, 91, 39.3 um
+     - 459.1, 96.8
+     - 303.6, 56.2
+   * - Z, as X with ``GATE_DIRECT=12``
+     - every gate, from the clock pins
+     - 14 um, 16 sinks
+     - 1814, 7, 21.6 um
+     - 279, 2, 20.9 um
+     - 471.5, 196.7
+     - 288.2, 52.3
+
+The copies do what the builder could not. In run U 15 core-clock and 6
+sample-clock leaves are left beyond the budget, the longest of them the
+capture SRAM's clock net and a mixed-net split (23.5 and 20.9 um). In run
+X, with the gates at their clock pins and clusters within 14 um, one
+core-clock leaf is left (21.6 um, a rotate processor gate copy's leaf of
+11 sinks) and two sample-clock leaves (20.9 um, a mixed-net split of 2
+sinks, and 15.1 um). The tighter clustering alone mends the sample clock's
+large gated trees but leaves the small core-clock gates as they were,
+since the builder gives a gate of 40 to 60 registers four leaves whatever
+the diameter.
+
+The copies cost the core clock 33 to 39 ps of insertion delay and 9 to
+13 ps of skew at this stage, and copying only the small gates costs more
+(63 ps), since the copies then join the large gates' branches on the
+builder's tree of clock gates. That tree holds every gate copy as one of
+its sinks (1,064 against 102 for release 1.1) and needs levels of its own,
+and the register tree is padded to match. In run X the latest core sink is
+an ungated register whose branch starts with 11 delay buffers above the
+builder's register root. On the latest core sink's path the slowest tree
+cell input reads 95.8 ps on the M5 estimate in run X and 101.9 ps in
+release 1.1's tree, both on trunk nets that routing brings within 50 ps in
+release 1.1. Release 1.1's tree reads 29 ps above its sign-off figure at
+this stage, so run X's would reach about 439 ps at sign-off, against the
+400 ps limit. The trim from the top does not win the delay back: on
+release 1.1's tree (run Y) it removes 6 delay buffers where the flow's
+trim removes 13, and the core clock ends 30 ps later with 30 ps more skew,
+because the target is set by a gated sink with few delay buffers above it.
+Letting the 1,069 gate outputs with 12 registers or fewer drive them
+directly (run Z) takes their branches out of the builder's balancing. The
+core clock's skew then reaches 196.7 ps, and its insertion delay is no
+lower. The copies therefore do not meet the stop that the plan sets, and
+the flow keeps release 1.1's tree. No copied tree was taken to global or
+detailed routing.
