@@ -4,7 +4,7 @@ Runs
 This folder keeps the table of flow runs and a short record of each run
 that decided something. The `history of the block <history.rst>`_ keeps the
 narrative of the whole runs and of release 1.0, with their old results. ``signoff.csv`` is written by ``signoff run
---record``, last by run release_1_1, the release run of release 1.1.
+--record``, last by run release_1_2, the release run of release 1.2.
 A run is
 named after its record. Slack is setup
 slack of the core clock at the slow corner in func mode, with the
@@ -303,6 +303,15 @@ standard cell area without tap cells.
      - +0.008
      - 0
      - 0 (router), drc pass, 0 judged in every seed
+     - 19,829
+   * - `release_1_2 <release_1_2.rst>`_
+     - 28cf5ec
+     - release run from empty, SIGNOFF PASS; figures equal release_1_1's; clock-layer report fails (70.4, 10.3 and 195.8 um)
+     - +0.001
+     - 0
+     - +0.008
+     - 0
+     - 0 (router), drc pass, 0 judged in 38 draws
      - 19,829
    * - `check_leaf_reach_fault <check_leaf_reach_fault.rst>`_
      - c0b5632

@@ -1,10 +1,10 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from the abstract fluke_qrd.lef and the sign-off report of commit e1815ff, run e1815ff.
+   from the abstract fluke_qrd.lef and the sign-off report of commit 28cf5ec, run 28cf5ec.
    Edits here are lost at the next run.
 
 .. supply-start
 
-Run e1815ff, commit e1815ff.
+Run 28cf5ec, commit 28cf5ec.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +29,13 @@ Run e1815ff, commit e1815ff.
 
 .. ir-start
 
-Sign-off of run e1815ff passed that limit, with a worst static drop of 2.47% (17.3 mV) over ``VDD`` and ``VSS``.
+Sign-off of run 28cf5ec passed that limit, with a worst static drop of 2.47% (17.3 mV) over ``VDD`` and ``VSS``.
 
 .. ir-end
 
 .. tracks-start
 
-Run e1815ff, commit e1815ff.
+Run 28cf5ec, commit 28cf5ec.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from the comparison fluke_qrd_compare.rst of commit e1815ff, run e1815ff.
+   from the comparison fluke_qrd_compare.rst of commit 28cf5ec, run 28cf5ec.
    Edits here are lost at the next run.
 
-Run e1815ff, commit e1815ff.
+Run 28cf5ec, commit 28cf5ec.
 
 .. list-table::
    :header-rows: 1

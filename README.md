@@ -13,36 +13,35 @@ long-life grade, with eight `fakeram7_128x64` SRAMs.
 
 ## Targets and measured results
 
-The figures come from run release_1_1 (`runs/release_1_1.rst`), the
-release run of release 1.1: one `make signoff SIGNOFF_JOBS=12
-SIGNOFF_ARGS=--record` from a clean clone of commit e1815ff with an empty
-`build/`, on the frozen RTL of commit c3f4727. The two latencies are
-measured on the cells by `make check-latency`, which that run did not yet
-have.
+The figures come from run release_1_2 (`runs/release_1_2.rst`), the
+release run of release 1.2: one `make signoff SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--record` from a clean clone of commit 28cf5ec with an empty
+`build/`, on the frozen RTL of commit c3f4727. Its figures equal those of
+run release_1_1, which has the same flow and RTL.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Solve time, trigger to last coefficient (`bench_solve_cycles`) | at most 37,000 core cycles | 35,428 | release_1_1, e1815ff |
-| Boundary-cell latency, input to parameters at the processors | at most 17 cycles | 16 | `make check-latency`, b38e824 |
-| Internal-cell latency, R read to rotated output | at most 8 cycles | 7 | `make check-latency`, b38e824 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 16 | release_1_1, e1815ff |
-| Coverage, lines / branches | 90% / 90% | 99.2% / 98.9% | release_1_1, e1815ff |
-| Cells (`NUM_ROT` = 2) | about 52,000 (ceiling 104,000, size check 1.5 times) | 112,940 at synthesis, 142,912 placed cells after the ECO | release_1_1, e1815ff |
-| Outline | 1.4 aspect at 53% utilization | die 162.054 x 226.876 um, 53.0% at the floorplan | release_1_1, e1815ff |
-| Setup after routing and the ECO | no failing path | func +1.1 ps at SS, +293.5 at TT, +411.3 at FF; shift +35.5, +337.1, +507.5 ps; TNS 0 | release_1_1, e1815ff |
-| Hold after routing | at least 6 ps in every mode and corner | 23.7 ps at SS, 13.0 at TT, 8.5 at FF, in both modes | release_1_1, e1815ff |
-| Data slew | 80 ps at SS, TT and FF | no pin over, worst 79.7 ps | release_1_1, e1815ff |
-| Clock slew | 50 ps | no clock pin over, worst 48.9 ps at TT | release_1_1, e1815ff |
-| SLVT share | at most 28% of cells | 15.9% | release_1_1, e1815ff |
-| Utilization after routing | at most 70% | 63.3% | release_1_1, e1815ff |
-| Core clock insertion delay at SS, extracted | at most 400 ps | 399.8 ps | release_1_1, e1815ff |
-| Core clock skew over the sinks at SS, extracted | at most 55.5 ps (5% of the period) | 50.0 ps | release_1_1, e1815ff |
-| Sample and fabric clock insertion delay and skew | at most 400 ps, and 5% of their periods | 269.8 and 50.3 ps, 143.2 and 16.6 ps | release_1_1, e1815ff |
-| Clock layers, trunk on M5 and M6, leaves on M2 to M4 | no trunk below M5 beyond the 1 um via landings | **trunk 70.4 um below M5 and 10.3 um above M6, leaf 195.8 um above M4** | release_1_1, e1815ff (not met) |
-| Scan shift through all 16 chains, final netlist | every bit | 46,398 bits | release_1_1, e1815ff |
-| Four-state reset simulation and reset edge watch | no unknown control output, resets change only at an edge | pass, pass | release_1_1, e1815ff |
-| Routing, DRC, LVS | clean | no routing violation, drc passes (0 judged markers; 36,494 markers in rules that stock blocks break too, not judged; 324 of 391 windows over ten seeds), lvs passes | release_1_1, e1815ff |
-| Static IR drop, power | within the limits | 2.47% (17.3 mV, VSS), 71.3 mW | release_1_1, e1815ff |
+| Solve time, trigger to last coefficient (`bench_solve_cycles`) | at most 37,000 core cycles | 35,428 | release_1_2, 28cf5ec |
+| Boundary-cell latency, input to parameters at the processors | at most 17 cycles | 16 | release_1_2 (`make check-latency`), 28cf5ec |
+| Internal-cell latency, R read to rotated output | at most 8 cycles | 7 | release_1_2 (`make check-latency`), 28cf5ec |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 16 | release_1_2, 28cf5ec |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 99.3% | release_1_2, 28cf5ec |
+| Cells (`NUM_ROT` = 2) | about 52,000 (ceiling 104,000, size check 1.5 times) | 112,940 at synthesis, 142,912 placed cells after the ECO | release_1_2, 28cf5ec |
+| Outline | 1.4 aspect at 53% utilization | die 162.054 x 226.876 um, 53.0% at the floorplan | release_1_2, 28cf5ec |
+| Setup after routing and the ECO | no failing path | func +1.1 ps at SS, +293.5 at TT, +411.3 at FF; shift +35.5, +337.1, +507.5 ps; TNS 0 | release_1_2, 28cf5ec |
+| Hold after routing | at least 6 ps in every mode and corner | 23.7 ps at SS, 13.0 at TT, 8.5 at FF, in both modes | release_1_2, 28cf5ec |
+| Data slew | 80 ps at SS, TT and FF | no pin over, worst 79.7 ps | release_1_2, 28cf5ec |
+| Clock slew | 50 ps | no clock pin over, worst 48.9 ps at TT | release_1_2, 28cf5ec |
+| SLVT share | at most 28% of cells | 15.9% | release_1_2, 28cf5ec |
+| Utilization after routing | at most 70% | 63.3% | release_1_2, 28cf5ec |
+| Core clock insertion delay at SS, extracted | at most 400 ps | 399.8 ps | release_1_2, 28cf5ec |
+| Core clock skew over the sinks at SS, extracted | at most 55.5 ps (5% of the period) | 50.0 ps | release_1_2, 28cf5ec |
+| Sample and fabric clock insertion delay and skew | at most 400 ps, and 5% of their periods | 269.8 and 50.3 ps, 143.2 and 16.6 ps | release_1_2, 28cf5ec |
+| Clock layers, trunk on M5 and M6, leaves on M2 to M4 | no trunk below M5 beyond the 1 um via landings | **trunk 70.4 um below M5 and 10.3 um above M6, leaf 195.8 um above M4** | release_1_2, 28cf5ec (not met) |
+| Scan shift through all 16 chains, final netlist | every bit | 46,398 bits | release_1_2, 28cf5ec |
+| Four-state reset simulation and reset edge watch | no unknown control output, resets change only at an edge | pass, pass | release_1_2, 28cf5ec |
+| Routing, DRC, LVS | clean | no routing violation, drc passes (0 judged markers; 36,494 markers in rules that stock blocks break too, not judged; 360 of 391 windows over 38 draws on the release 1.1 GDS), lvs passes | release_1_2, 28cf5ec |
+| Static IR drop, power | within the limits | 2.47% (17.3 mV, VSS), 71.3 mW | release_1_2, 28cf5ec |
 
 The plan's first estimate of about 52,000 cells is corrected to the
 measured count, and the design was neither padded nor cut to meet it. The
@@ -51,10 +50,10 @@ specification (section Size) gives the count by unit and the reasons.
 
 ## Closed and open
 
-Run release_1_1 gives **SIGNOFF PASS fluke_qrd: 28 passed** (not
+Run release_1_2 gives **SIGNOFF PASS fluke_qrd: 28 passed** (not
 applicable: frozen, antenna, rebuilt, levels, faults, record). Every own
 check passes except the clock-layer report, so `make signoff` exits 2 on
-that report, `signoff run --release` was not run, and **release 1.1 is
+that report, `signoff run --release` was not run, and **release 1.2 is
 made but not signed off**. One row in `signoff/pending` holds what is
 open:
 
@@ -64,13 +63,21 @@ open:
   budget; the back-substitution write-clock leaves that only M5 can carry
   hold most of the leaf figure. The clock-first flow (run signoff_seventh)
   cut the leaf figure to 96.8 um but failed data slew and the core
-  clock's insertion delay and skew, so it is not in the flow. The row
+  clock's insertion delay and skew, so it is not in the flow. Clock gates
+  copied per 14 um square before the tree brought all but three leaves
+  within the budget at the tree stage, but added 39 ps of core-clock
+  insertion delay and 13 ps of skew there, so they were not routed. The row
   lists every attempt and the causes left.
 
 Closed: function, coverage and mutants, setup and hold in both modes at
 SS, TT and FF, data and clock slew, insertion delay and skew of every
 clock, routing, DRC, LVS, IR drop, scan shift, four-state reset, reset
-edges, grade settings, SLVT share and utilization. Release 1.0 (run
+edges, cell latencies, grade settings, SLVT share and utilization. PIM
+words are now compared with the model at non-zero NCO phases, and cases
+reach positive saturation of rotated values, `BETA` at 0x1FFFF and
+saturated back-substitution products. 31 drc windows were never drawn.
+Release 1.1 (run release_1_1, commit e1815ff) is out, not signed off, and
+its commit still passes `make ci`. Release 1.0 (run
 release_1_0, commit d4d1b39) is out, not signed off.
 
 ## Tools
@@ -102,7 +109,7 @@ files.
 | `python3 model/check_model.py` | Self-checks of the reference model and the schedule |
 
 From an empty `build/`, `make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`
-runs the whole flow (2 hours 42 minutes; 3 hours 46 minutes with the sign-off and the own checks in run release_1_1), then the sign-off run
+runs the whole flow (2 hours 42 minutes; 4 hours 31 minutes with the sign-off and the own checks in run release_1_2, with trials and drc draws beside it), then the sign-off run
 with the views beside it, then the own checks. It leaves the views in
 `build/views/`, the integration notes' figures in `doc/generated/` and the
 run's figures in `runs/signoff.csv`. `make views views-compare clock-report`
