@@ -106,7 +106,8 @@ proc report_slew_counts {label} {
   set report [open $build_dir/reports/${label}_slew.rpt w]
   foreach corner $flow_corners {
     set data [llength [slow_pins $corner $data_slew_limit]]
-    set clock [llength [slow_clock_pins $corner leaf $clock_slew_limit]]
+    set clock [llength [concat [slow_clock_pins $corner leaf $clock_slew_limit] \
+      [slow_clock_pins $corner trunk $clock_slew_limit]]]
     set line [format "%-3s %4d pins over %d ps, %4d clock pins over %d ps" $corner $data \
       $data_slew_limit $clock $clock_slew_limit]
     puts "Slew $label: $line"
@@ -496,8 +497,8 @@ proc legalize_and_estimate {before} {
 }
 
 # Strengthen the drivers of slow clock pins
-# Register and SRAM clock pins over leaf_limit at TT and tree cell inputs
-# over trunk_limit at SS get a stronger driver of the same kind. A driver
+# Register and SRAM clock pins over leaf_limit and tree cell inputs over
+# trunk_limit, both at SS, get a stronger driver of the same kind. A driver
 # that is already the strongest is split, and its copy takes one half of
 # the loads. The nets of every changed driver are estimated again. A
 # master swap or a new cell made outside the resizer still stops the next
@@ -518,7 +519,7 @@ proc repair_clock_slew {before prefix leaf_limit trunk_limit} {
   classify_clock_nets
   for {set pass 1} {$pass <= 6} {incr pass} {
     set drivers [dict create]
-    set pins [concat [slow_clock_pins TT leaf $leaf_limit] [slow_clock_pins SS trunk $trunk_limit]]
+    set pins [concat [slow_clock_pins SS leaf $leaf_limit] [slow_clock_pins SS trunk $trunk_limit]]
     foreach iterm $pins {
       set driver [net_driver [$iterm getNet]]
       if {$driver ne "NULL"} {

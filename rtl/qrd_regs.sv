@@ -280,9 +280,11 @@ module qrd_regs (
   end
 
   // Load the shadow word through a clock gate
+  // The word takes no reset, because the core may still load it after a
+  // fabric reset has dropped the request.
   qrd_clock_gate u_core_cfg_word_gate (
     .clk         (fab_clk),
-    .enable      (core_cfg_start || !fab_rst_n),
+    .enable      (core_cfg_start),
     .test_enable (scan_en),
     .gclk        (core_cfg_word_clk)
   );
@@ -330,9 +332,10 @@ module qrd_regs (
   end
 
   // Load the shadow word through a clock gate
+  // The word takes no reset, for the same reason as the core copy's.
   qrd_clock_gate u_smp_cfg_word_gate (
     .clk         (fab_clk),
-    .enable      (smp_cfg_start || !fab_rst_n),
+    .enable      (smp_cfg_start),
     .test_enable (scan_en),
     .gclk        (smp_cfg_word_clk)
   );
@@ -501,12 +504,16 @@ module qrd_regs (
   end
 
   // Core side: event toggles
+  // The toggles hold through a core reset and clear in the clear pass. A
+  // change at the reset itself could reach the fabric side before it is
+  // blocked, two fabric edges after the assertion, and be taken as an
+  // event. The clear pass starts after the release, when it is blocked.
   logic [5:0] event_pulses;
 
   assign event_pulses = {evt_solve_done, evt_overrun, evt_pim_singular, evt_dpd_singular, evt_pim_done, evt_dpd_done};
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (core_rst_n && core_clearing) begin
       event_toggle <= '0;
     end else begin
       event_toggle <= event_toggle ^ event_pulses;
@@ -609,6 +616,7 @@ module qrd_regs (
         read_step <= 2'd0;
       end
     end else if (!read_req_core) begin
+      read_step <= '0;
       read_ack <= 1'b0;
     end
   end
@@ -620,9 +628,11 @@ module qrd_regs (
   end
 
   // Capture the value through a clock gate
+  // The word takes no reset, because the fabric side may still load it
+  // until two fabric edges after a core reset is asserted.
   qrd_clock_gate u_read_data_gate (
     .clk         (core_clk),
-    .enable      (read_capture || !core_rst_n),
+    .enable      (read_capture),
     .test_enable (scan_en),
     .gclk        (read_data_clk)
   );
