@@ -79,8 +79,8 @@
       "+test=phase,nco_phase",
       "+test=core_reset",
       "+test=smp_reset,smp_reset_rows",
-      "+test=fab_reset",
-      "+test=registers_triggers",
+      "+test=fab_reset,core_reset_read",
+      "+test=registers_triggers,core_reset_irq,core_reset_first_read",
       "+test=pim_busy,core_reset_pim,smp_reset_pim",
       "+test=reset_copy,reset_link,nco_sync"
     ]

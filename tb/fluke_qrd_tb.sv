@@ -183,6 +183,7 @@ module fluke_qrd_tb;
 
   // Interrupt watch
   bit irq_must_be_low = 1'b0;
+  bit irq_seen_high = 1'b0;
 
   // AHB master state
   bit ahb_busy = 1'b0;
@@ -422,6 +423,7 @@ module fluke_qrd_tb;
   // Interrupt watch
   always @(negedge fab_clk) begin
     if (irq_must_be_low && irq !== 1'b0) begin
+      irq_seen_high = 1'b1;
       fail("irq is high while no enabled IRQ_STATUS bit may be set");
     end
   end
@@ -3333,6 +3335,285 @@ module fluke_qrd_tb;
     compare_set(PIM, 0, 0);
   endtask
 
+  // Register interface across a core reset
+
+  // Poll a register until it reads want, with no wait between reads
+  task automatic poll_register(input string name, input logic [11:0] address, input logic [31:0] mask,
+                               input logic [31:0] want, input real limit_ns);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    real start;
+    start = $realtime;
+    data = ~want;
+    error = 1'b1;
+    while ((error || (data & mask) != want) && $realtime - start < limit_ns) begin
+      ahb_transfer(1'b0, address, 32'h0, 3'd2, 1'b0, data, error, waits);
+    end
+    if (error || (data & mask) != want) begin
+      fail($sformatf("%s is 0x%08h after %0.0f ns, expected 0x%08h", name, data & mask, limit_ns, want));
+    end
+  endtask
+
+  // Wait for the clear pass, the copy and the zero set, as wait_idle does, but without its 500 ns steps
+  // Wait three fab edges first, because a read can still complete OKAY before the core is blocked.
+  task automatic wait_ready_after_reset();
+    repeat (3) @(posedge fab_clk);
+    wait_core_ready(5000.0);
+    wait_config_copied();
+    poll_register("STATUS.BUSY and PIM_PENDING after the core reset", REG_STATUS, STATUS_BUSY | STATUS_PIM_PENDING,
+                  32'h0, 5000.0);
+    repeat (16) @(negedge smp_clk);
+  endtask
+
+  // A core read with the core reset asserted at a time after its address phase edge
+  task automatic read_meeting_core_reset(input logic [11:0] address, input real offset_ns, input int core_edges,
+                                         output logic [31:0] data, output bit error, output int waits);
+    fork
+      ahb_transfer(1'b0, address, 32'h0, 3'd2, 1'b0, data, error, waits);
+      begin
+        wait (ahb_hsel === 1'b1);
+        @(posedge fab_clk);
+        #(offset_ns);
+        core_rst_n = 1'b0;
+        repeat (core_edges) @(posedge core_clk);
+        #0.2;
+        core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // OKAY with its own value after 5 wait states, or ERROR
+  // An ERROR starts at the third fab edge after the assertion at the latest, and ends at the fourth.
+  task automatic judge_read_met_by_reset(input string what, input real offset_ns, input logic [31:0] want,
+                                         input logic [31:0] data, input bit error, input int waits);
+    if (error) begin
+      if (waits > int'($floor(offset_ns / FAB_PERIOD)) + 4) begin
+        fail($sformatf("%s met by a core reset %0.2f ns after its address phase: ERROR after %0d wait states", what,
+                       offset_ns, waits));
+      end
+    end else if (data !== want || waits != 5) begin
+      fail($sformatf("%s met by a core reset %0.2f ns after its address phase: OKAY with 0x%08h after %0d wait states, expected 0x%08h after 5",
+                     what, offset_ns, data, waits, want));
+    end
+  endtask
+
+  task automatic test_core_reset_irq();
+    logic [31:0] ctrl;
+    logic [31:0] events;
+    logic [31:0] data;
+    logic [31:0] status_ready;
+    real offset;
+    real edge_time;
+    real first_core_edge;
+    int failed;
+    int errors_before;
+    load_case("workload");
+    ctrl = case_words[1];
+    configure(ctrl | CTRL_ARM, case_words[2], case_words[3], case_words[4]);
+    ahb_write(REG_IRQ_ENABLE, 32'h3F);
+    failed = 0;
+
+    for (int point = 0; point < 17; point++) begin
+      offset = 0.05 * (point + 1);
+
+      // One solve since the last core reset, with both sets first and then with none
+      if (point == 0) begin
+        events = IRQ_DPD_DONE | IRQ_PIM_DONE | IRQ_SOLVE_DONE;
+        trigger_capture(0);
+        wait_sets(DPD, 1, 45000.0);
+        wait_sets(PIM, 1, 5000.0);
+        compare_set(DPD, 0, 0);
+        compare_set(PIM, 0, 0);
+      end else begin
+        events = IRQ_SOLVE_DONE;
+        if (point == 1) begin
+          link_quiet[DPD] = 1'b1;
+          link_quiet[PIM] = 1'b1;
+          ahb_write(REG_CTRL, CTRL_ARM);
+          wait_config_copied();
+        end
+        trigger_capture(0);
+      end
+      poll_register("SOLVE_COUNT", REG_SOLVE_COUNT, 32'hFFFF, 32'h1, 5000.0);
+      poll_register("IRQ_STATUS after the solve", REG_IRQ_STATUS, 32'h3F, events, 1000.0);
+      @(negedge fab_clk);
+      check_value("irq after the solve", {31'h0, irq}, 32'h1);
+
+      // Clear every bit, then irq must stay low
+      ahb_write(REG_IRQ_STATUS, 32'h3F);
+      check_register("IRQ_STATUS after the clear", REG_IRQ_STATUS, 32'h0);
+      @(negedge fab_clk);
+      check_value("irq after the clear", {31'h0, irq}, 32'h0);
+      irq_must_be_low = 1'b1;
+      irq_seen_high = 1'b0;
+      errors_before = errors;
+
+      // Assert the reset a set time after a fab edge and hold it for 12 fab cycles
+      @(posedge fab_clk);
+      edge_time = $realtime;
+      #(offset);
+      core_rst_n = 1'b0;
+      @(posedge core_clk);
+      first_core_edge = $realtime - edge_time;
+      note($sformatf("point %0d: core reset asserted %0.0f ps after a fab edge, next core edge %0.0f ps after the fab edge", point,
+                     offset * 1000.0, first_core_edge * 1000.0));
+      repeat (12) @(posedge fab_clk);
+      #(offset);
+      core_rst_n = 1'b1;
+      flush_link(DPD);
+      flush_link(PIM);
+
+      // No event may come from the reset
+      wait_core_ready(5000.0);
+      repeat (8) @(negedge fab_clk);
+      ahb_read(REG_IRQ_STATUS, status_ready);
+      check_value($sformatf("IRQ_STATUS after the core reset %0.0f ps after a fab edge", offset * 1000.0), status_ready,
+                  32'h0);
+      wait_ready_after_reset();
+      ahb_read(REG_IRQ_STATUS, data);
+      check_value("IRQ_STATUS once the solver is idle again", data, 32'h0);
+      irq_must_be_low = 1'b0;
+      if (errors != errors_before) begin
+        failed++;
+        note($sformatf("point %0d failed: IRQ_STATUS 0x%02h after the reset, irq %s", point, status_ready,
+                       irq_seen_high ? "high" : "low"));
+      end
+    end
+    note($sformatf("core_reset_irq: %0d of 17 assertion points failed", failed));
+  endtask
+
+  // The first read after a core reset that cut a read must carry its own data
+  task automatic test_core_reset_first_read();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    real offset;
+    real start;
+    int zero_sets;
+    int refused;
+    int cut_errors;
+    int cut_okay;
+    int points;
+    int failed;
+    int errors_before;
+    load_case("workload");
+    link_quiet[DPD] = 1'b1;
+    link_quiet[PIM] = 1'b1;
+    configure(CTRL_ARM | CTRL_DPD_EN, case_words[2], case_words[3], case_words[4]);
+    cut_errors = 0;
+    cut_okay = 0;
+    points = 0;
+    failed = 0;
+
+    for (offset = FAB_PERIOD; offset < 3.0 * FAB_PERIOD + 0.01; offset += 0.2) begin
+      zero_sets = reset_sets[PIM];
+      errors_before = errors;
+
+      // SOLVE_COUNT read cut by a reset over two core edges
+      read_meeting_core_reset(REG_SOLVE_COUNT, offset, 2, data, error, waits);
+      flush_link(DPD);
+      flush_link(PIM);
+      judge_read_met_by_reset("SOLVE_COUNT read", offset, 32'h0, data, error, waits);
+      if (error) begin
+        cut_errors++;
+      end else begin
+        cut_okay++;
+      end
+
+      // Wait for the core with writes alone, so that the next read is the first one
+      repeat (3) @(posedge fab_clk);
+      start = $realtime;
+      error = 1'b1;
+      while (error && $realtime - start < 5000.0) begin
+        ahb_transfer(1'b1, REG_STATUS, 32'h0, 3'd2, 1'b0, data, error, waits);
+      end
+      if (error) begin
+        fail("core register writes still get ERROR 5000 ns after the short core reset");
+      end
+      wait_config_copied();
+      start = $realtime;
+      while (reset_sets[PIM] == zero_sets && $realtime - start < 5000.0) begin
+        @(negedge smp_clk);
+      end
+      if (reset_sets[PIM] == zero_sets) begin
+        fail("PIM link: no zero set after the short core reset");
+      end
+      repeat (16) @(negedge smp_clk);
+
+      // First read, 400 core cycles into a DPD capture
+      trigger_capture(0);
+      repeat (400) @(posedge core_clk);
+      ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'd2, 1'b0, data, error, waits);
+      if (error || data !== STATUS_BUSY || waits != 5) begin
+        fail($sformatf("first read after a reset %0.3f ns into a read: STATUS %s 0x%08h after %0d wait states, expected OKAY 0x%08h after 5",
+                       offset, error ? "ERROR" : "OKAY", data, waits, STATUS_BUSY));
+      end else begin
+        $display("  check first STATUS read after a reset %0.3f ns into a read: 0x%08h after 5 wait states, ok", offset, data);
+      end
+      read_field(REG_TRIG_BUSY_COUNT, 0, 16, refused);
+      check_value("TRIG_BUSY_COUNT after the capture", 32'(refused), 32'h0);
+      points++;
+      if (errors != errors_before) begin
+        failed++;
+      end
+    end
+    note($sformatf("core_reset_first_read: %0d of %0d points failed, cut reads ended with ERROR %0d times and OKAY %0d times",
+                   failed, points, cut_errors, cut_okay));
+
+    // Stop the last solve
+    pulse_core_reset();
+  endtask
+
+  // A read met by a core reset completes with its own value or ends with ERROR
+  task automatic test_core_reset_read();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    real offset;
+    int okay;
+    int errors_seen;
+    int most_waits;
+    int failed;
+    int errors_before;
+    load_case("workload");
+    link_quiet[DPD] = 1'b1;
+    link_quiet[PIM] = 1'b1;
+    configure(CTRL_ARM, case_words[2], case_words[3], case_words[4]);
+    okay = 0;
+    errors_seen = 0;
+    most_waits = 0;
+    failed = 0;
+
+    // Every 50 ps from the address phase edge to the end of the five wait states
+    for (int point = 1; point < 334; point++) begin
+      offset = 0.05 * point;
+      trigger_capture(0);
+      poll_register("SOLVE_COUNT", REG_SOLVE_COUNT, 32'hFFFF, 32'h1, 5000.0);
+      errors_before = errors;
+      read_meeting_core_reset(REG_SOLVE_COUNT, offset, 4, data, error, waits);
+      flush_link(DPD);
+      flush_link(PIM);
+      judge_read_met_by_reset("SOLVE_COUNT read", offset, 32'h1, data, error, waits);
+      if (waits > most_waits) begin
+        most_waits = waits;
+      end
+      if (error) begin
+        errors_seen++;
+      end else begin
+        okay++;
+      end
+      if (errors != errors_before) begin
+        failed++;
+      end
+      if (point % 50 == 0) begin
+        note($sformatf("core_reset_read: %0d points, %0d OKAY, %0d ERROR, %0d failed", point, okay, errors_seen, failed));
+      end
+      wait_ready_after_reset();
+    end
+    note($sformatf("core_reset_read: %0d of %0d points failed, %0d OKAY, %0d ERROR, at most %0d wait states", failed,
+                   okay + errors_seen, okay, errors_seen, most_waits));
+  endtask
 
   // Bench state at the start of each test
   task automatic clear_bench_state();
@@ -3396,6 +3677,9 @@ module fluke_qrd_tb;
       "nco_phase": return 250000.0;
       "smp_reset_rows": return 100000.0;
       "limits": return 200000.0;
+      "core_reset_irq": return 150000.0;
+      "core_reset_first_read": return 150000.0;
+      "core_reset_read": return 800000.0;
       default: return 1000.0;
     endcase
   endfunction
@@ -3422,6 +3706,9 @@ module fluke_qrd_tb;
       "nco_phase": test_nco_phase();
       "smp_reset_rows": test_smp_reset_rows();
       "limits": test_limits();
+      "core_reset_irq": test_core_reset_irq();
+      "core_reset_first_read": test_core_reset_first_read();
+      "core_reset_read": test_core_reset_read();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
