@@ -37,7 +37,8 @@ state cleared. The run passes only if every test in it passes. The sign-off
 bench allows twelve runs, so ``design.json`` groups the six tests of the
 second review in two such runs, and runs ``nco_phase`` after ``phase``,
 ``limits`` after ``config_race`` and ``smp_reset_rows`` after
-``smp_reset``.
+``smp_reset``. ``core_reset_irq`` and ``core_reset_first_read`` run after
+``registers_triggers``, and ``core_reset_read`` after ``fab_reset``.
 
 The ``reset_sync_edge`` test needs the reset edge watch. Build it with top
 ``reset_edge_tb`` and both bench files, then run it in the same way::
@@ -426,6 +427,34 @@ of the design review table.
        ``STATUS`` causes, ``BETA`` read back as 0x1FFFF and
        ``IRQ_STATUS.PIM_SINGULAR``.
      - R8
+   * - ``core_reset_irq``
+     - 17 core resets with ``IRQ_ENABLE`` at 0x3F. Before each reset one
+       capture runs to its end, with both sets before the first reset and
+       with no set before the others, so ``IRQ_STATUS`` must read 0x23 and
+       then 0x20 with ``irq`` high. A write of 0x3F must clear it and drop
+       ``irq``. The reset is asserted 50 ps to 850 ps after a rising edge of
+       ``fab_clk``, in 50 ps steps, and held for 12 fabric cycles. ``irq``
+       must stay low from the clear on, and ``IRQ_STATUS`` must read zero
+       once core reads answer OKAY again and once the solver is idle.
+     -
+   * - ``core_reset_first_read``
+     - A ``SOLVE_COUNT`` read is cut by a core reset held over two core
+       edges, asserted one to three fabric cycles after its address phase in
+       0.2 ns steps (34 points). The cut read must end with ERROR, or with
+       OKAY and its own value. The bench then waits for the core with writes
+       to ``STATUS`` alone, takes the set of zeros, starts a DPD capture and
+       reads ``STATUS`` 400 core cycles later. That first read after the
+       reset must give 0x00000001 (``BUSY``) after 5 wait states, and no
+       trigger may have been refused.
+     - R9
+   * - ``core_reset_read``
+     - A capture with both sets disabled makes ``SOLVE_COUNT`` 1, and a
+       ``SOLVE_COUNT`` read then meets a core reset held over four core
+       edges. The reset is asserted 0.05 ns to 16.65 ns after the read's
+       address phase edge in 50 ps steps (333 points), which covers its five
+       wait states. Every OKAY must carry 0x00000001 after 5 wait states,
+       and an ERROR must end by the fourth fabric edge after the assertion.
+     - R9
 
 Finding R1 is covered by the bit-exact comparison of every run. The DPD and
 PIM sets of a case do not depend on each other, so runs that need only one
@@ -591,6 +620,70 @@ third capture. Every seed kept the diagonals below 2**13 and gave good sets,
 and every seed changed some words of the third set (11 of 16 for the seed
 that the bench uses).
 
+Core reset and the register interface
+-------------------------------------
+
+``core_reset_irq``, ``core_reset_first_read`` and ``core_reset_read`` sweep
+the time at which a core reset is asserted, because each fault that they
+target shows only where the reset falls close to an edge of a handshake.
+
+An event toggle that a core reset moves must not reach ``IRQ_STATUS``. The
+fabric side blocks events two fabric edges after the assertion, so a
+toggle that changes within about one core cycle of the fabric edge before
+the assertion could still be taken. ``core_reset_irq`` prints, for each
+point, the time of the first core edge after the assertion, measured from
+the fabric edge. The bench's clocks are rounded to whole picoseconds (core
+1.112 ns, fabric 3.334 ns), so the phase of the core clock moves by about
+2 ps per fabric cycle and each point sees a different phase.
+
+A read cut by a short core reset must leave no step of the handshake
+behind in the core, and the read data must not be reloaded by the reset
+while the fabric side may still return it. ``core_reset_first_read`` waits
+for the core with core register writes, which give ERROR while the core is
+blocked and start no handshake, so that its ``STATUS`` read is the first
+read after the reset.
+
+``core_reset_irq`` and ``core_reset_read`` rely on a capture with both sets
+disabled counting as a solve and giving ``SOLVE_DONE``. This RTL does so,
+but the interface specification leaves it open (see Not covered), and a
+design that did not count such captures would fail both tests.
+
+The tests were run on the RTL of commit 4fbbd16 and on a copy of it with
+``qrd_regs.sv`` of commit 5ad0efb, from before the register interface
+fixes. The figures are those of the two sign-off runs that hold the tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test (run)
+     - Points
+     - Failed, commit 5ad0efb
+     - Failed, commit 4fbbd16
+     - Failure on commit 5ad0efb
+   * - ``core_reset_irq`` (``registers_triggers``)
+     - 17
+     - 11
+     - 0
+     - ``irq`` high at the third fabric edge after the assertion.
+       ``IRQ_STATUS`` reads 0x23 after the first reset and 0x20 after the
+       others. The points that pass are those at which the first core edge
+       comes more than 1.1 ns after the fabric edge.
+   * - ``core_reset_first_read`` (``registers_triggers``)
+     - 34
+     - 21
+     - 0
+     - ``STATUS`` reads 0x00000000 after 4 or 5 wait states. Every cut read
+       ends with ERROR on both RTLs.
+   * - ``core_reset_read`` (``fab_reset``)
+     - 333
+     - 55
+     - 0
+     - OKAY with 0x00000000 for resets from 10.05 ns to about 12.8 ns
+       after the address phase edge. The reads that meet an earlier reset
+       end with ERROR (200 points) on both RTLs.
+
+``fab_reset`` and ``registers_triggers`` themselves pass on both RTLs.
+
 Reset edges
 -----------
 
@@ -624,15 +717,21 @@ Results
 -------
 
 All twelve runs of ``design.json`` pass on the RTL of this checkout with
-Verilator 5.046 (sign-off bench check on the bench of commit 4ee16a2, 17 of
-17 items). The twelve runs simulated 40 us to 260 us each, 1,925 us
-together, and took 18.8 s of simulation time together on a loaded machine
-(13.7 s on the bench of commit 7c1cca9, which lacked ``smp_reset_rows``).
-The longest run, that of ``config_race`` and ``limits``, took 3.1 s for
-246 us. ``nco_phase`` adds 116 us to the run of ``phase``, ``limits`` adds
-165 us to that of ``config_race`` and ``smp_reset_rows`` 21 us to that of
-``smp_reset``. Before these three tests were added, the runs simulated
-1,623 us together.
+Verilator 5.046 (sign-off design and bench checks on the bench of commit
+166954b, 14 of 14 and 17 of 17 items, 83 s with the build and four cores).
+The twelve runs simulated 40 us to 260 us each, 2,161 us together, and took
+18.1 s of processor time together. The longest run, that of ``pim_busy``,
+``core_reset_pim`` and ``smp_reset_pim``, took 2.3 s for 260 us.
+``core_reset_read`` adds 165 us to the run of ``fab_reset``, and
+``core_reset_irq`` and ``core_reset_first_read`` add 72 us to that of
+``registers_triggers``.
+
+On the bench of commit 4ee16a2 the runs simulated 1,925 us together and
+took 18.8 s on a loaded machine, with 3.1 s for the longest run, that of
+``config_race`` and ``limits``. ``nco_phase`` adds 116 us to the run of
+``phase``, ``limits`` adds 165 us to that of ``config_race`` and
+``smp_reset_rows`` 21 us to that of ``smp_reset``. Before these three tests
+were added, the runs simulated 1,623 us together.
 ``reset_sync_edge`` under ``reset_edge_tb`` passes on the same bench, built
 with the commands of ``scripts/reset_edge.sh``.
 
