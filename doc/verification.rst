@@ -672,15 +672,17 @@ fixes. The figures are those of the two sign-off runs that hold the tests.
      - 34
      - 21
      - 0
-     - ``STATUS`` reads 0x00000000 after 4 or 5 wait states. Every cut read
-       ends with ERROR on both RTLs.
+     - ``STATUS`` reads 0x00000000 after 4 or 5 wait states, at points from
+       4.1 ns to 9.5 ns after the address phase edge, with passing points
+       between them. Every cut read ends with ERROR on both RTLs.
    * - ``core_reset_read`` (``fab_reset``)
      - 333
      - 55
      - 0
-     - OKAY with 0x00000000 for resets from 10.05 ns to about 12.8 ns
-       after the address phase edge. The reads that meet an earlier reset
-       end with ERROR (200 points) on both RTLs.
+     - OKAY with 0x00000000 after 5 wait states, at every point from
+       10.05 ns to 12.40 ns after the address phase edge and at seven later
+       points up to 13.15 ns. The reads that meet an earlier reset end with
+       ERROR (200 points) on both RTLs.
 
 ``fab_reset`` and ``registers_triggers`` themselves pass on both RTLs.
 
@@ -958,6 +960,10 @@ alone with ``signoff run signoff/fluke_qrd.toml --only mutants``.
    * - Seed 2, with ``smp_reset_rows`` as well (bench of commit 4ee16a2)
      - 29
      - 18
+   * - Default, with ``core_reset_irq``, ``core_reset_first_read`` and
+       ``core_reset_read`` as well (bench of commit 166954b)
+     - 28
+     - 16
 
 With the second review's RTL and the bench before its tests, the default
 draw gave 13 control mutants. The tests added two catches: the scan-mode
@@ -991,9 +997,11 @@ clear condition) and four in control logic (the core read address,
 described below with the survivors of the other draws. The check took
 515 s with three cores.
 
-On the benches of commits 1ca802d and 4ee16a2 the default draw leaves the
-same six survivors (numbers 8, 22, 100, 101, 104 and 107), and took 429 s
-and 433 s with four cores. The draw with ``--seed 2`` leaves four, two over all modules (21, the
+On the benches of commits 1ca802d, 4ee16a2 and 166954b the default draw
+leaves the same six survivors (numbers 8, 22, 100, 101, 104 and 107), and
+took 429 s, 433 s and 514 s with four cores. The register interface tests
+of the bench of commit 166954b catch none of them, and the draw with
+``--seed 2`` was not run on that bench. The draw with ``--seed 2`` leaves four, two over all modules (21, the
 reset of the diagonal registers, and 25, ``done_seen`` of the sequencer
 inverted) and two in control logic (98, the reset of the accumulate tags,
 and 109, the clear condition of the core ready count inverted). It took
