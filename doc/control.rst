@@ -50,7 +50,8 @@ The slave decodes the address phase in the cycle in which ``ahb_hsel``,
 transfer. ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` come from
 flip-flops that are loaded at the end of the address phase. ``ahb_hrdata``
 carries the read data only in the last cycle of a read's data phase and is
-zero in every other cycle, including the fabric reset.
+zero in every other cycle, in both cycles of an ERROR response and in the
+fabric reset.
 
 .. list-table::
    :header-rows: 1
@@ -106,29 +107,42 @@ previous request falls.
 
 The core is blocked while ``core_rst_n`` is asserted and until the clear
 pass has ended and the core has been ready for eight cycles. The flag that
-the fabric side uses has two parts. A reset synchronizer in the fabric clock,
-driven by the raw ``core_rst_n``, sets the flag two fabric edges after the
-reset is asserted. A core read that starts in those two cycles begins its
-handshake and then ends with ERROR, after at most three wait states. A core flip-flop (``core_ready``), which rises eight core cycles
-after ``core_clearing`` falls, is synchronized into the fabric clock and
-clears the flag. The eight cycles make sure that the event toggles, which
-the core reset clears, have settled in the fabric clock before any event is
-taken again. In total the core registers answer again about 80 core cycles
-plus three fabric cycles after ``core_rst_n`` is released.
+the fabric side uses has two parts. A reset synchronizer in the fabric clock
+(``u_core_reset_fab``), driven by the raw ``core_rst_n``, sets the flag two
+fabric edges after the reset is asserted. A core flip-flop (``core_ready``),
+which rises eight core cycles after ``core_clearing`` falls, is synchronized
+into the fabric clock and clears the flag. The eight cycles make sure that
+the event toggles, which the clear pass clears, have settled in the fabric
+clock before any event is taken again. ``core_ready`` rises at the 82nd
+core edge after ``core_rst_n`` is released (four synchronizer edges, the 70
+cycles of the clear pass and the eight ready cycles). The last address
+phase that gets ERROR is at the second fabric edge after that core edge,
+and the first that gets OKAY is at the third, which is two to three fabric
+cycles after it. Both move one fabric edge later when the ready
+synchronizer resolves late.
 
-A core read that is in its handshake when the core reset is asserted ends
-with ERROR at the next fabric edge. It never waits for an acknowledge that
-the reset has cleared, and data read before the reset is never returned
-after it. A following read starts its handshake only once the old
-acknowledge has fallen.
+A core read whose address phase is at or before the second fabric edge
+after the assertion of ``core_rst_n`` either completes OKAY with its own
+value, with ``ahb_hreadyout`` high from that edge at the latest, or gets
+ERROR with ``ahb_hresp`` high from the third edge. A read with its address
+phase after the assertion therefore has at most three wait states, counting
+the first ERROR cycle, and at the nominal clocks a read already in its
+handshake has at most six. ``read_data`` reloads only when a read captures
+its value, not in the core reset, because the fabric side may still take it
+until the second edge. The core side clears its read step with the
+acknowledge when the request falls, so a request that the reset cuts short
+leaves no step behind, and the next read loads its own address. A following
+read starts its handshake only once the old acknowledge has fallen.
 
 After ``fab_rst_n`` is released, the slave takes its first address phase at
 the fifth rising edge of ``fab_clk``, because the release goes through the
-reset synchronizer. A core read in that first cycle is served normally. The
-core-ready synchronizer is reset only by the core reset, so the flag is
-valid through a fabric reset. The handshakes wait three fabric cycles after
-the release before they start, so that their acknowledge synchronizers show
-the real state of the other side.
+reset synchronizer. The core-ready synchronizer is reset only by the core
+reset, so the flag is valid through a fabric reset. The handshakes raise no
+request before the eighth fabric edge after the release, three edges after
+that first address phase, so that their acknowledge synchronizers show the
+real state of the other side. A core read in that first cycle is therefore
+served with 7 wait states at the nominal clocks, one in the second cycle
+with 6, and later ones with the usual 5.
 
 Configuration copies
 --------------------
@@ -158,8 +172,9 @@ held set while the core (or sample) reset is asserted, as seen through a
 reset synchronizer in the fabric clock. The copy therefore runs again after
 each reset of any of the three clocks. The core and sample copies reset to
 the register reset values themselves, so a unit never sees an undefined
-configuration while the copy is on its way. The shadow words have no reset,
-because the destination reads them only while a request is raised.
+configuration while the copy is on its way. The shadow words have no reset
+and load only when a copy starts, because the destination may still load
+one after a fabric reset has dropped its request.
 
 Until those copies are done, the copies hold values that the registers do
 not show, so no trigger may be accepted. ``reset_copy`` is a fabric flag
@@ -195,12 +210,16 @@ Interrupt
 
 Each ``evt_*`` pulse of the core flips one bit of ``event_toggle``. The
 toggles are synchronized into the fabric clock, and a change sets its
-``IRQ_STATUS`` bit. A change is ignored while the core is blocked, and for
-three fabric cycles after the flag clears or after a fabric reset, because a
-reset on either side moves the toggles without an event. Events of one kind
-must be at least three fabric cycles apart to be counted as two. The solver
-gives at most one of each kind per solve. ``irq`` is a flip-flop loaded from
-the next value of ``IRQ_STATUS & IRQ_ENABLE``.
+``IRQ_STATUS`` bit. The toggles hold through a core reset and are cleared
+during the clear pass (state ``S_CLEAR``) after the release, while the
+fabric side is blocked, so a core reset makes no event and ``IRQ_STATUS`` is
+kept. A change is ignored while the core is blocked, and for three fabric
+cycles after the flag clears or after a fabric reset, because the clear
+pass moves the toggles, and a fabric reset their fabric copies, without an
+event. Events of one kind must be at least three fabric cycles apart to be
+counted as two. The solver gives at most one of each kind per solve.
+``irq`` is a flip-flop loaded from the next value of
+``IRQ_STATUS & IRQ_ENABLE``.
 
 Coefficient links
 -----------------
@@ -336,18 +355,19 @@ Resets
        during the reset are lost. Core and sample state is untouched.
      - Not affected
 
-Every control flip-flop resets synchronously to the synchronized reset of
-its own clock. ``qrd_reset_sync`` has two flip-flops with an asynchronous
-clear, which the raw reset clears at once and which release after two
-edges, followed by two plain flip-flops (``stage``). The second plain
-flip-flop drives every synchronous reset and every clock-gate override of
-its clock, so the reset asserts two edges after the raw input falls and
-releases four edges after it rises, both at an edge of its own clock. The
-same holds for the "in reset" flags of the other clocks in ``qrd_regs``,
-``qrd_capture`` and each FIFO. While ``scan_mode`` is high every reset
-synchronizer passes its raw input straight through, past both stages, so
-that shift never sees a reset that depends on shifted data. The data registers below have no reset, because each is
-written before any logic uses its value.
+Every control flip-flop except ``event_toggle`` (see Interrupt) resets
+synchronously to the synchronized reset of its own clock. ``qrd_reset_sync``
+has two flip-flops with an asynchronous clear, which the raw reset clears at
+once and which release after two edges, followed by two plain flip-flops
+(``stage``). The second plain flip-flop drives every synchronous reset and
+every clock-gate override of its clock, so the reset asserts two edges after
+the raw input falls and releases four edges after it rises, both at an edge
+of its own clock. The same holds for the "in reset" flags of the other
+clocks in ``qrd_regs``, ``qrd_capture`` and each FIFO. While ``scan_mode``
+is high every reset synchronizer passes its raw input straight through, past
+both stages, so that shift never sees a reset that depends on shifted data.
+The data registers below have no reset, because each is written before any
+logic uses its value.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +395,7 @@ written before any logic uses its value.
    * - ``core_cfg_word``, ``smp_cfg_word``
      - ``qrd_regs``
      - When a copy starts
-     - While its request is raised
+     - While its request, as seen in the destination clock, is raised
 
 ``coef_index``, valid and every register with a reset value in the interface
 specification keep their reset.
@@ -384,9 +404,13 @@ Clock gates
 -----------
 
 The control area has its own clock gates for wide registers that load
-seldom. Each gate is open while the reset of its clock is asserted, and its
-test enable is ``scan_en``, which ``qrd_regs`` and ``qrd_async_fifo`` take
-as an input for this.
+seldom. The gate of each capture FIFO entry is also open while the write
+half is in reset, and the gates of the two configuration copies while the
+reset of their clock is asserted. The gates of the shadow words and of
+``read_data`` open only for a load, because those registers must hold their
+value through a reset (see Register access timing and Configuration
+copies). The test enable of every gate is ``scan_en``, which ``qrd_regs``
+and ``qrd_async_fifo`` take as an input for this.
 
 .. list-table::
    :header-rows: 1

@@ -202,10 +202,14 @@ when all of these hold:
 
 An ``obs_trigger`` that is accepted makes the
 sample presented at the same edge sample 0 of the capture. A ``TRIGGER``
-write starts the capture at a sample a few sample-clock cycles after the
-write, and the exact sample is free. A trigger that is not accepted
-increments ``TRIG_BUSY_COUNT``, except while the sample clock or the
-capture FIFO is in reset. ``obs_trigger`` held high starts a new
+write starts the capture at a sample presented at most four sample-clock
+edges after the write completes (the third, or the fourth when the
+synchronizer resolves late), when no earlier ``TRIGGER`` write is still in
+its handshake. After a fabric reset these edges are counted from the eighth
+fabric edge after the release at the earliest. A trigger that is not
+accepted increments ``TRIG_BUSY_COUNT``, except while the sample clock or
+the capture FIFO is in reset. Triggers refused at one sample-clock edge
+increment ``TRIG_BUSY_COUNT`` once. ``obs_trigger`` held high starts a new
 capture as soon as the solver is idle again.
 
 The solver becomes busy at an accepted trigger and idle when the last set
@@ -330,7 +334,8 @@ or clearing (see Resets).
      - RO
      - core
      - 0
-     - 31:0 NCO phase of sample 0 of the last capture
+     - 31:0 NCO phase of sample 0 of the last capture whose sample 0
+       reached the core, also one that a sample reset then cut
    * - 0x200 to 0x27C
      - ``DPD_NEWEST``
      - RO
@@ -360,11 +365,13 @@ A cause field has bit 0 for a small diagonal, bit 1 for no energy and bit 2
 for saturation, and holds the result of the last solve of that set (zero
 for a good set). Counters wrap at 2**16. ``CTRL.DPD_EN`` and
 ``CTRL.PIM_EN`` select the sets that a capture builds and solves. A set
-that is disabled keeps its R and its sets unchanged. ``BUSY`` is high from
-an accepted trigger, as seen in the core, until the end of the solve.
-``PIM_PENDING`` is high while a PIM set waits to be sent or is being sent,
-including the set of zeros after a reset, until the canceller has taken
-its word 15.
+that is disabled keeps its R and its sets unchanged. A capture with both
+sets disabled still counts as a solve. It increments ``SOLVE_COUNT`` and
+gives ``SOLVE_DONE``. ``BUSY`` is high from an accepted trigger, as seen in
+the core, until the end of the solve. ``PIM_PENDING`` is high while a PIM
+set waits to be sent or is being sent, including the set of zeros after a
+reset, until the canceller has taken its word 15. Bits that a register does
+not list read as zero, and writes to them have no effect.
 
 Writes to read-only registers, and writes to the core registers, have no
 effect. They complete with OKAY, or with ERROR while the core is in reset.
@@ -376,7 +383,13 @@ Configuration
 After each write, and after each reset of any of the three clocks, they are
 copied to the core clock (and ``CTRL.ARM`` and ``NCO_FREQ`` to the sample
 clock) by a request and acknowledge handshake. ``CONFIG_PENDING`` is set
-until every copy has been acknowledged. A capture uses the copy that the
+until every copy has been acknowledged. At the nominal clocks, and with no
+capture taking samples, a copy is acknowledged four fabric cycles after it
+starts, and the next copy can start eight cycles after it.
+``CONFIG_PENDING`` therefore reads 0 in every address phase from the twelfth
+fabric edge after the end of a write, and from the fifth when no copy has
+started in the eight cycles before the write. The sample copy also waits for
+the end of a running capture's samples. A capture uses the copy that the
 core holds at its start, so it never sees a value in change. A capture
 triggered after ``CONFIG_PENDING`` reads 0 uses the values written. For a
 capture triggered while it reads 1 after a register write, the old or the
@@ -384,11 +397,17 @@ new values are used, and the order is free. Writes made while a copy is in
 progress are collected into the next copy.
 
 After a reset of any clock, the copies hold values that the registers may
-not show (the reset values, or after a fabric reset the old ones). Every
-trigger is therefore refused and counted from the assertion of the reset
-until both copies that follow it have been acknowledged. A register write
-does not block triggers, so a ``TRIGGER`` write that follows a
-configuration write at once still starts a capture.
+not show (the reset values, or after a fabric reset the old ones). Triggers
+are therefore refused until both copies that follow the reset have been
+acknowledged. The refusal starts at the second sample-clock edge after the
+assertion of a core or sample reset. After the assertion of a fabric reset
+it starts at most three fabric cycles plus three sample cycles later, at the
+second sample-clock edge after the third fabric edge (the third sample-clock
+edge when the synchronizer resolves late). A trigger before that can still
+be accepted. Its capture uses the copies of the values written before a
+fabric reset, and a core or sample reset aborts it. A register write does
+not block triggers, so a ``TRIGGER`` write that follows a configuration
+write at once still starts a capture.
 
 The sample copy of ``NCO_FREQ`` is loaded only between captures. When it
 changes the word, the NCO phase restarts from zero (see NCO phase). After
@@ -423,7 +442,8 @@ Resets
        canceller has taken its word 15 and the configuration copy to the
        core is done. While the core is in reset or clearing, every AHB
        access to a core register gets an ERROR response, and a ``TRIGGER``
-       write gets ERROR and increments ``TRIG_RESET_COUNT``.
+       write gets ERROR and increments ``TRIG_RESET_COUNT``. The reset sets
+       no ``IRQ_STATUS`` bit and keeps those that are set.
    * - ``smp_rst_n``
      - Aborts a capture in progress, restarts the NCO phase at zero, and
        resets the capture FIFO and both link FIFOs as a whole. After the
@@ -478,16 +498,24 @@ Requests that meet
    * - Two ``TRIGGER`` writes within 8 fabric cycles
      - The second may be merged with the first; the order is free
    * - Configuration write at a trigger
-     - Old or new values for the whole capture, as in Configuration
+     - Old or new values for the whole capture, as in Configuration. A
+       write that completes up to two fabric cycles after the trigger's
+       sample-clock edge counts as a write at the trigger, and a later one
+       is not used by that capture
    * - Ready held low across three solves
      - The first set is being sent and holds its word; the second waits;
        the third replaces the second and counts an overrun. When ready
        rises the link finishes the first set, and the third follows from
        word 0
    * - AHB access during a core reset or clear pass
-     - ERROR at once; ``TRIGGER`` writes counted. An access that starts
-       within two fabric cycles of the assertion may first start a core
-       read, which then ends with ERROR after up to three wait states
+     - ERROR at once, and ``TRIGGER`` writes are counted. A core read whose
+       address phase is at or before the second fabric edge after the
+       assertion either completes OKAY with its own value, with
+       ``ahb_hreadyout`` high from that edge at the latest, or gets ERROR
+       with ``ahb_hresp`` high from the third edge. A read with its address
+       phase after the assertion therefore has at most three wait states,
+       counting the first ERROR cycle, and at the nominal clocks a read
+       already in its handshake has at most six
    * - AHB access in the first cycle after the core clear pass
      - Served normally once the ready flag has reached the fabric clock;
        until then ERROR
