@@ -92,8 +92,9 @@ side synchronizes the request, copies the address into ``core_read_addr``
 read-back, captures the value and raises ``read_ack``. The fabric side
 completes the transfer when it sees the acknowledge.
 
-The wait states of a core register read are derived from the RTL, not
-measured, because the testbench does not count them. The request is raised
+The wait states of a core register read are derived from the RTL below,
+and the ``core_reset_read`` and ``core_reset_first_read`` tests check that
+a single read that completes OKAY takes exactly 5. The request is raised
 at the first fabric edge after the address phase. The core side raises the
 acknowledge 4.4 to 5.6 ns later (the request synchronizer and three core
 cycles), which always falls between the first and second fabric edges after
@@ -587,7 +588,8 @@ register map, the ERROR cases, back-to-back transfers and triggers. The
 ``reset_link`` and ``nco_sync`` tests cover the PIM set of zeros, the
 configuration copies and the links around a reset, and the NCO restart.
 The testbench bounds the wait states of an access that meets a core reset,
-but it does not count those of a normal core register read.
+and checks the 5 wait states of a single core register read that completes
+OKAY. It does not count those of back-to-back reads.
 
 In run signoff_first (RTL of commit d115ee9), every bench run of that RTL
 passed, on the RTL and in sign-off's gate-level simulation of the
