@@ -52,7 +52,9 @@ $(STAMPS)/$(1).sha256: FORCE
 endef
 
 $(eval $(call content_stamp,grade,scripts/make_grade.py))
-$(eval $(call content_stamp,synth,design.json $(RTL) flow/config.mk flow/synth_clock_gate.tcl flow/clock_gate_map.v))
+# Synthesis reads only the file list of design.json, which the stamp holds
+# in its order, so a change to the bench runs there starts nothing.
+$(eval $(call content_stamp,synth,$(RTL) flow/config.mk flow/synth_clock_gate.tcl flow/clock_gate_map.v))
 $(eval $(call content_stamp,floorplan,flow/setup.tcl flow/floorplan.tcl))
 $(eval $(call content_stamp,pdn,flow/setup.tcl flow/pdn.tcl))
 $(eval $(call content_stamp,scan,flow/setup.tcl flow/scan.tcl flow/scan_trace.tcl))
