@@ -34,7 +34,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 	FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 # The project's own sign-off checks
-OWN_CHECKS := check-scan-shift check-reset-x check-reset-edge check-latency check-grade check-clock-layers clock-report check-clock check-cells
+OWN_CHECKS := check-scan-shift check-reset-x check-reset-edge check-latency check-grade check-clock-layers clock-report check-clock check-clock-slew check-cells
 
 .PHONY: all ci ci-flow signoff-fast early signoff $(OWN_CHECKS) grade synth floorplan pdn scan place cts-tree cts groute clock-route droute eco cells check-floorplan image routed-image clean-flow FORCE
 
@@ -241,6 +241,22 @@ check-clock-layers: $(FLOW)/final.odb
 check-clock: $(FLOW)/final.odb $(VIEWS_DIR)/fluke_qrd_SS.spef
 	ODB=$(FLOW)/final.odb SPEF=$(VIEWS_DIR)/fluke_qrd_SS.spef MODE=func CORNER=SS \
 		$(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock.log
+
+# Clock pin slew at every corner on the extracted parasitics
+# Each corner is timed in a session of its own, and the target fails if
+# any corner fails or ends without its verdict.
+CLOCK_SLEW_CORNERS := SS TT FF
+
+check-clock-slew: $(FLOW)/final.odb $(BUILD)/grade/grade.sdc \
+		$(foreach corner,$(CLOCK_SLEW_CORNERS),$(VIEWS_DIR)/fluke_qrd_$(corner).spef)
+	@mkdir -p $(LOGS); status=0; \
+	for corner in $(CLOCK_SLEW_CORNERS); do \
+		log=$(LOGS)/check_clock_slew_$$corner.log; \
+		ODB=$(FLOW)/final.odb SPEF=$(VIEWS_DIR)/fluke_qrd_$$corner.spef CORNER=$$corner \
+			$(OPENROAD) scripts/check_clock_slew.tcl 2>&1 | tee $$log || status=1; \
+		grep -q -E "^(PASS|FAIL) clock slew at $$corner:" $$log || { echo "FAIL clock slew at $$corner: no verdict in $$log"; status=1; }; \
+	done; \
+	exit $$status
 
 # SLVT share and utilization
 check-cells: $(FLOW)/final.odb
