@@ -284,6 +284,16 @@ cell, instance or net fails too, because it would replace the grade's there.
 A missing file, mode or corner, and a command that cannot be read, are
 failures. The clock periods in the file confirm that its times are in ns.
 
+The check confirms only that the limits are set. With propagated clocks
+OpenSTA does not apply the clock-path limit to the pins of the clock
+network and holds them to the design's 80 ps, so ``report_check_types``
+cannot show a clock pin between 50 and 80 ps. ``make check-clock-slew``
+measures them instead. It traces the three clocks from their ports through
+every tree cell and clock gate, times the final database with the views'
+SPEF at SS, TT and FF, one corner a session, and fails if any tree cell
+input, clock gate input or register or SRAM clock pin is over 50 ps, or if a
+clock driver has no parasitics.
+
 Run it after sign-off, from the root of the checkout::
 
     signoff run signoff/fluke_qrd.toml --early build/synth/fluke_qrd.v

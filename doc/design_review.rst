@@ -133,9 +133,14 @@ project's scripts.
      - A project check reads the constraints as sign-off read them, in every
        mode and corner, and fails unless the late cell derate is 1.11 (1.16
        on the SRAMs) and the SDC sets 80 ps on data and 50 ps on clock
-       paths.
+       paths. With propagated clocks OpenSTA holds the clock network's pins
+       to the 80 ps design limit, not to the clock-path limit, so a second
+       check measures every pin of the three clock networks (tree cell and
+       clock gate inputs, register and SRAM clock pins) at SS, TT and FF
+       against 50 ps. The routed ECO repairs clock pins at SS.
      - ``scripts/check_grade.py``, seen to fail on an SDC without the aging
-       derate
+       derate; ``make check-clock-slew``, seen to fail on the tree-stage
+       database (202 pins over 50 ps at SS)
    * - R12
      - The IR-drop check adds 3 mW to all eight SRAMs, while only two R
        SRAMs are active during rows.
