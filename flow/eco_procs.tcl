@@ -106,8 +106,7 @@ proc report_slew_counts {label} {
   set report [open $build_dir/reports/${label}_slew.rpt w]
   foreach corner $flow_corners {
     set data [llength [slow_pins $corner $data_slew_limit]]
-    set clock [llength [concat [slow_clock_pins $corner leaf $clock_slew_limit] \
-      [slow_clock_pins $corner trunk $clock_slew_limit]]]
+    set clock [llength [slow_clock_pins $corner leaf $clock_slew_limit]]
     set line [format "%-3s %4d pins over %d ps, %4d clock pins over %d ps" $corner $data \
       $data_slew_limit $clock $clock_slew_limit]
     puts "Slew $label: $line"
@@ -497,8 +496,8 @@ proc legalize_and_estimate {before} {
 }
 
 # Strengthen the drivers of slow clock pins
-# Register and SRAM clock pins over leaf_limit and tree cell inputs over
-# trunk_limit, both at SS, get a stronger driver of the same kind. A driver
+# Register and SRAM clock pins over leaf_limit at TT and tree cell inputs
+# over trunk_limit at SS get a stronger driver of the same kind. A driver
 # that is already the strongest is split, and its copy takes one half of
 # the loads. The nets of every changed driver are estimated again. A
 # master swap or a new cell made outside the resizer still stops the next
@@ -507,15 +506,8 @@ proc legalize_and_estimate {before} {
 # signoff_third the split of the core clock's second pin buffer put a
 # second BUFx24 on the first one's net and left the copy to drive the
 # 133 um wire to the root alone, and the root's output came 13.9 ps later
-# (109.3 to 123.1 ps at SS). A root behind a clock gate is split, since
-# the gate drives it alone. A driver fed by the root's path is not split,
-# because its copy would load that path: in run release_1_3's trials the
-# copies of the sample clock's first-level buffers put 14 loads on its root
-# and 104 ps at their inputs. A sample or fabric clock driver there drives
-# its loads through one buffer for every four instead, since those clocks
-# have insertion delay to spare and the core clock does not. A driver 40 um
-# or more from the centre of its loads first moves halfway to it. The step
-# ends after six passes.
+# (109.3 to 123.1 ps at SS). The step ends after six passes (three in that
+# run, which left 46 pins over its targets).
 proc repair_clock_slew {before prefix leaf_limit trunk_limit} {
   global clock_class split_count
   set db [ord::get_db]
@@ -523,11 +515,10 @@ proc repair_clock_slew {before prefix leaf_limit trunk_limit} {
   set split_insts {}
   set resized_insts {}
   set resized_total 0
-  set reworked [dict create]
   classify_clock_nets
   for {set pass 1} {$pass <= 6} {incr pass} {
     set drivers [dict create]
-    set pins [concat [slow_clock_pins SS leaf $leaf_limit] [slow_clock_pins SS trunk $trunk_limit]]
+    set pins [concat [slow_clock_pins TT leaf $leaf_limit] [slow_clock_pins SS trunk $trunk_limit]]
     foreach iterm $pins {
       set driver [net_driver [$iterm getNet]]
       if {$driver ne "NULL"} {
@@ -544,19 +535,8 @@ proc repair_clock_slew {before prefix leaf_limit trunk_limit} {
         $inst swapMaster [$db findMaster $stronger]
         lappend resized_insts $inst
         incr resized
-      } elseif {[string match clkpin_* $name] || ([string match clkbuf_0_* $name] && ![gated_root $inst])} {
+      } elseif {[string match clkpin_* $name] || [string match clkbuf_0_* $name]} {
         puts "Clock driver $name ($master) is on the root's path and is not split"
-        incr left
-      } elseif {![dict exists $reworked $name] && [move_toward_loads $inst 40]} {
-        dict set reworked $name 1
-        lappend split_insts $inst
-        incr split
-      } elseif {[fed_by_root_path $inst] && ![string match *core_clk* $name] && ![dict exists $reworked $name]} {
-        dict set reworked $name 1
-        set split_insts [concat $split_insts [buffer_clock_groups $inst $prefix]]
-        incr split
-      } elseif {[fed_by_root_path $inst]} {
-        puts "Clock driver $name ($master) is fed by the root's path and is not split"
         incr left
       } elseif {[string match BUFx24_* $master]} {
         lappend split_insts $inst [split_clock_net $inst $prefix]
@@ -1136,115 +1116,4 @@ proc split_tie_nets {limit prefix} {
   }
   global_connect
   return $created
-}
-
-# Tell whether a root buffer is fed by a clock gate
-proc gated_root {inst} {
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    return 0
-  }
-  set driver [net_driver [$input getNet]]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  return [string match ICG* [[[$driver getInst] getMaster] getName]]
-}
-
-# Tell whether a tree cell is fed by the root's path
-proc fed_by_root_path {inst} {
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    return 0
-  }
-  set driver [net_driver [$input getNet]]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set name [[$driver getInst] getName]
-  return [expr {[string match clkpin_* $name]
-                || ([string match clkbuf_0_* $name] && ![gated_root [$driver getInst]])}]
-}
-
-# Move a clock driver halfway to the centre of its loads
-proc move_toward_loads {inst min_um} {
-  set dbu [[ord::get_db_block] getDefUnits]
-  set output [[$inst findITerm Y] getNet]
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-  }
-  if {$count == 0} {
-    return 0
-  }
-  lassign [$inst getLocation] x y
-  set centre_x [expr {$sum_x / $count}]
-  set centre_y [expr {$sum_y / $count}]
-  set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
-  if {$distance < $min_um} {
-    return 0
-  }
-  $inst setLocation [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]
-  puts [format "Clock driver %s moved %.1f um toward its %d loads" [$inst getName] [expr {$distance / 2}] $count]
-  return 1
-}
-
-# Drive a clock net's loads through one buffer for every four
-# The loads are cut into groups along the axis on which they spread most,
-# and each group's buffer sits at the centre of the group.
-proc buffer_clock_groups {driver prefix} {
-  global split_count
-  set block [ord::get_db_block]
-  set output [[$driver findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  set count [llength $loads]
-  if {$count < 4} {
-    return {}
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set loads [lsort -integer -index $axis $loads]
-  set groups [expr {int(ceil($count / 4.0))}]
-  set created {}
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach load $members {
-      incr sum_x [lindex $load 1]
-      incr sum_y [lindex $load 2]
-    }
-    incr split_count
-    set buffer [odb::dbInst_create $block [$driver getMaster] ${prefix}_$split_count]
-    set net [odb::dbNet_create $block ${prefix}_net_$split_count]
-    $net setSigType CLOCK
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    foreach load $members {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$buffer findITerm A] connect $output
-    [$buffer findITerm Y] connect $net
-    lappend created $buffer
-  }
-  global_connect
-  puts "Clock driver [$driver getName] drives $count loads through $groups buffers"
-  return [concat [list $driver] $created]
 }

@@ -107,14 +107,14 @@ legalize_changed $before
 puts "Clock nets changed by the trim: [llength $trimmed]"
 
 # Strengthen or split the drivers of slow clock pins
-# The limit is 50 ps at every pin of the clock network at every corner,
-# and SS is the slowest. In run eco_two_rounds, repair to 46 ps on these
-# estimates left clock pins at up to 53.4 ps once routed and extracted, so
-# sinks and tree cell inputs are repaired to 42 ps at SS here. Round 2 has
-# no clock step: its swaps would have to come after its hold padding,
-# which would then not see the new arrivals.
+# The limits are 50 ps on clock pins and 80 ps on tree cell inputs. In run
+# eco_two_rounds, repair to 46 ps at TT on these estimates left six clock
+# pins over 50 ps once routed and extracted (worst 53.4 ps), so the leaves
+# are repaired to 42 ps here, and the trunk to 72 ps. Round 2 has no clock
+# step: its swaps would have to come after its hold padding, which would
+# then not see the new arrivals.
 step "Repairing clock slew"
-repair_clock_slew $before eco1_clock_split 42 42
+repair_clock_slew $before eco1_clock_split 42 72
 
 # Check the result before routing
 check_placement -verbose
