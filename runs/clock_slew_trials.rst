@@ -5,9 +5,10 @@ The long-life grade limits the transition on clock nets to 50 ps, at every
 pin of the clock network and at every corner. Up to release 1.2 the routed
 ECO repaired register and SRAM clock pins to 42 ps at TT and tree cell
 inputs to 72 ps at SS, and nothing measured the clock network at SS or FF.
-``make check-clock-slew`` now does. These trials chose the ECO's clock step
-for release 1.3. They ran on the routed database of run release_1_3 (flow of
-commit 4fbbd16, 12 routing threads), before its ECO, with
+``make check-clock-slew`` now does. These trials judged clock steps for the
+routed ECO. They ran on the routed database that runs clock_slew_eco and
+release_1_3 share (flow of commit 4fbbd16, 12 routing threads), before the
+ECO, with
 ``runs/clock_slew_trials/eco1_slew_trial.tcl``: round 1's edits up to and
 including the clock step, then the slew counts, the setup and hold slack
 and the clock arrivals at SS. The variants are switched by environment
@@ -86,14 +87,21 @@ trial C. Trial C changed 29 clock drivers and D 125, and the nets of every
 changed driver, the trunk nets above them too, are timed on placement
 estimates, which read the core clock root's input 23% slower than the
 extraction did in run signoff_third (101.9 against 83.0 ps). How much of the 30 ps stays after routing was
-not measured in the trials. Run release_1_3 gives the routed figure.
+not measured in the trials. In run clock_slew_eco, routed and extracted,
+the core clock's sinks reached 409.6 ps at SS.
 
-The flow of release 1.3 takes trial D's step. It leaves four pins over the
-limit on these estimates: the core clock root's input and three inputs of
-the sample clock's group buffers (51.4 to 62.8 ps). A repeater on the core
-clock's 117 um pin wire would add a stage ahead of every core-clock sink.
+Trial D's step left four pins over the limit on these estimates: the core
+clock root's input and three inputs of the sample clock's group buffers
+(51.4 to 62.8 ps). A repeater on the core clock's 117 um pin wire would add
+a stage ahead of every core-clock sink. Run clock_slew_eco took trial D's
+step through routing and sign-off (``runs/clock_slew_eco.rst``). Routed and
+extracted, 43 clock pins were over 50 ps at SS, and the core clock's
+insertion delay (409.6 ps) and skew (66.1 ps), the shift-mode setup, the
+data slew and the sign-off clock slew at TT failed. The flow therefore
+keeps release 1.2's clock step, and trial D's step stays in commit 5bba5a6
+and in the variant patch.
 
-A repair at the tree stage was judged on the tree of run release_1_3 with
+A repair at the tree stage was judged on the tree of the same flow with
 ``runs/clock_slew_trials/tree_slew_preview.tcl`` (placement estimates,
 trial A's rules). It brought the leaves from 105 pins over 50 ps at SS to
 none, but left 62 tree cell inputs over, the worst 104.2 ps at the sample
