@@ -56,7 +56,8 @@ Results
      - 48.9 ps
    * - ``make check-clock-slew``, every clock pin
      - **SS 43 of 18,131 over** (core 62.0, sample 78.2, fabric 45.0 ps);
-       **TT 22 over** (57.0, 76.0, 39.8 ps)
+       **TT 22 over** (57.0, 76.0, 39.8 ps); **FF 17 over** (55.1, 76.5,
+       39.6 ps)
      - not measured
    * - Core clock insertion delay and skew at SS
      - **409.6 ps, 66.1 ps**
