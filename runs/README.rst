@@ -313,6 +313,24 @@ standard cell area without tap cells.
      - 0
      - 0 (router), drc pass, 0 judged in 38 draws
      - 19,829
+   * - `clock_slew_trials <clock_slew_trials.rst>`_
+     - 4fbbd16
+     - trials of the ECO's clock step on the routed database, round 1's edits only
+     - -0.012
+     -
+     -
+     -
+     -
+     -
+   * - `clock_slew_eco <clock_slew_eco.rst>`_
+     - 4fbbd16, ECO and sign-off 5bba5a6
+     - sign-off: SIGNOFF FAIL on slack (shift -17.6 ps), clocks (TT) and electrical (12 pins); core clock insertion 409.6 ps, skew 66.1 ps; 43 clock pins over 50 ps at SS
+     - +0.004
+     - 0
+     - +0.005
+     - 0
+     - 0 (router), drc pass
+     - 19,482
    * - `check_leaf_reach_fault <check_leaf_reach_fault.rst>`_
      - c0b5632
      - check

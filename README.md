@@ -13,25 +13,34 @@ long-life grade, with eight `fakeram7_128x64` SRAMs.
 
 ## Targets and measured results
 
-The figures come from run release_1_2 (`runs/release_1_2.rst`), the
-release run of release 1.2: one `make signoff SIGNOFF_JOBS=12
-SIGNOFF_ARGS=--record` from a clean clone of commit 28cf5ec with an empty
-`build/`, on the frozen RTL of commit c3f4727. Its figures equal those of
-run release_1_1, which has the same flow and RTL.
+The RTL changed at commit 4fbbd16, which mends three faults of the register
+interface at a core reset (control document, sections Register access
+timing and Interrupt). The layout rows below come from run release_1_2
+(`runs/release_1_2.rst`), the release run of release 1.2 on the RTL of
+commit c3f4727, with the flow that is in this checkout. The RTL of commit
+4fbbd16 was laid out once, in run clock_slew_eco (`runs/clock_slew_eco.rst`),
+with a clock step in the routed ECO that is no longer in the flow, and that
+run failed sign-off. Run release_1_3 lays the same routed database out with
+this checkout's flow (commit bb2a251) and had not finished when these
+figures were written, so no layout figure of the current RTL with the
+current flow is given. Rows marked clock_slew_eco come from that run,
+whose RTL and bench are this checkout's.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Solve time, trigger to last coefficient (`bench_solve_cycles`) | at most 37,000 core cycles | 35,428 | release_1_2, 28cf5ec |
-| Boundary-cell latency, input to parameters at the processors | at most 17 cycles | 16 | release_1_2 (`make check-latency`), 28cf5ec |
-| Internal-cell latency, R read to rotated output | at most 8 cycles | 7 | release_1_2 (`make check-latency`), 28cf5ec |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 16 | release_1_2, 28cf5ec |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 99.3% | release_1_2, 28cf5ec |
+| Solve time, trigger to last coefficient (`bench_solve_cycles`) | at most 37,000 core cycles | 35,428 | clock_slew_eco, 5bba5a6 |
+| Boundary-cell latency, input to parameters at the processors | at most 17 cycles | 16 | clock_slew_eco (`make check-latency`), 5bba5a6 |
+| Internal-cell latency, R read to rotated output | at most 8 cycles | 7 | clock_slew_eco (`make check-latency`), 5bba5a6 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 16 | clock_slew_eco, 5bba5a6 |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 99.3% | clock_slew_eco, 5bba5a6 |
+| Core reset against the register interface (`core_reset_irq`, `core_reset_first_read`, `core_reset_read`) | no event, no stale or changing read data | pass; each fails on the RTL of commit 5ad0efb | clock_slew_eco, 5bba5a6 |
 | Cells (`NUM_ROT` = 2) | about 52,000 (ceiling 104,000, size check 1.5 times) | 112,940 at synthesis, 142,912 placed cells after the ECO | release_1_2, 28cf5ec |
 | Outline | 1.4 aspect at 53% utilization | die 162.054 x 226.876 um, 53.0% at the floorplan | release_1_2, 28cf5ec |
 | Setup after routing and the ECO | no failing path | func +1.1 ps at SS, +293.5 at TT, +411.3 at FF; shift +35.5, +337.1, +507.5 ps; TNS 0 | release_1_2, 28cf5ec |
 | Hold after routing | at least 6 ps in every mode and corner | 23.7 ps at SS, 13.0 at TT, 8.5 at FF, in both modes | release_1_2, 28cf5ec |
 | Data slew | 80 ps at SS, TT and FF | no pin over, worst 79.7 ps | release_1_2, 28cf5ec |
-| Clock slew | 50 ps | no clock pin over, worst 48.9 ps at TT | release_1_2, 28cf5ec |
+| Clock slew, register and SRAM clock pins (sign-off) | 50 ps at TT | no pin over, worst 48.9 ps | release_1_2, 28cf5ec |
+| Clock slew, every pin of the three clock networks (`make check-clock-slew`) | 50 ps at SS, TT and FF | **not met**: 43 of 18,131 pins over at SS (worst 78.2 ps), 22 at TT (76.0 ps), 17 at FF (76.5 ps) | clock_slew_eco, 5bba5a6 (not met) |
 | SLVT share | at most 28% of cells | 15.9% | release_1_2, 28cf5ec |
 | Utilization after routing | at most 70% | 63.3% | release_1_2, 28cf5ec |
 | Core clock insertion delay at SS, extracted | at most 400 ps | 399.8 ps | release_1_2, 28cf5ec |
@@ -39,7 +48,7 @@ run release_1_1, which has the same flow and RTL.
 | Sample and fabric clock insertion delay and skew | at most 400 ps, and 5% of their periods | 269.8 and 50.3 ps, 143.2 and 16.6 ps | release_1_2, 28cf5ec |
 | Clock layers, trunk on M5 and M6, leaves on M2 to M4 | no trunk below M5 beyond the 1 um via landings | **trunk 70.4 um below M5 and 10.3 um above M6, leaf 195.8 um above M4** | release_1_2, 28cf5ec (not met) |
 | Scan shift through all 16 chains, final netlist | every bit | 46,398 bits | release_1_2, 28cf5ec |
-| Four-state reset simulation and reset edge watch | no unknown control output, resets change only at an edge | pass, pass | release_1_2, 28cf5ec |
+| Four-state reset simulation and reset edge watch | no unknown control output, resets change only at an edge | pass, pass | clock_slew_eco, 5bba5a6 |
 | Routing, DRC, LVS | clean | no routing violation, drc passes (0 judged markers; 36,494 markers in rules that stock blocks break too, not judged; 360 of 391 windows over 38 draws on the release 1.1 GDS), lvs passes | release_1_2, 28cf5ec |
 | Static IR drop, power | within the limits | 2.47% (17.3 mV, VSS), 71.3 mW | release_1_2, 28cf5ec |
 
@@ -50,35 +59,51 @@ specification (section Size) gives the count by unit and the reasons.
 
 ## Closed and open
 
-Run release_1_2 gives **SIGNOFF PASS fluke_qrd: 28 passed** (not
-applicable: frozen, antenna, rebuilt, levels, faults, record). Every own
-check passes except the clock-layer report, so `make signoff` exits 2 on
-that report, `signoff run --release` was not run, and **release 1.2 is
-made but not signed off**. One row in `signoff/pending` holds what is
-open:
+No run of this checkout's RTL and flow has finished, so **nothing here is
+signed off**. Run clock_slew_eco, the RTL of commit 4fbbd16 with trial D's
+clock step (`runs/clock_slew_trials.rst`), gave **SIGNOFF FAIL fluke_qrd:
+25 passed; failed: slack, clocks, electrical**: shift-mode setup -17.6 ps
+at SS, 12 data pins over 80 ps, 15 register clock pins over 50 ps at TT,
+and in the own checks the core clock's insertion delay (409.6 ps) and skew
+(66.1 ps). The flow went back to release 1.2's clock step (commit
+bb2a251). Release 1.2 (run release_1_2, commit 28cf5ec, RTL c3f4727) gave
+SIGNOFF PASS with 28 passed and is not signed off, because its clock-layer
+report fails.
 
-- `own:clock_layers`. 70.4 um of trunk wire below M5 beyond the landings,
-  10.3 um above M6 and 195.8 um of leaf wire above M4. The tree has 346
-  core-clock and 91 sample-clock leaves beyond the 14 um leaf reach
-  budget; the back-substitution write-clock leaves that only M5 can carry
-  hold most of the leaf figure. The clock-first flow (run signoff_seventh)
-  cut the leaf figure to 96.8 um but failed data slew and the core
-  clock's insertion delay and skew, so it is not in the flow. Clock gates
-  copied per 14 um square before the tree brought all but three leaves
-  within the budget at the tree stage, but added 39 ps of core-clock
-  insertion delay and 13 ps of skew there, so they were not routed. The row
-  lists every attempt and the causes left.
+Two rows in `signoff/pending` hold what is open:
 
-Closed: function, coverage and mutants, setup and hold in both modes at
-SS, TT and FF, data and clock slew, insertion delay and skew of every
-clock, routing, DRC, LVS, IR drop, scan shift, four-state reset, reset
-edges, cell latencies, grade settings, SLVT share and utilization. PIM
-words are now compared with the model at non-zero NCO phases, and cases
-reach positive saturation of rotated values, `BETA` at 0x1FFFF and
-saturated back-substitution products. 31 drc windows were never drawn.
-Release 1.1 (run release_1_1, commit e1815ff) is out, not signed off, and
-its commit still passes `make ci`. Release 1.0 (run
-release_1_0, commit d4d1b39) is out, not signed off.
+- `own:clock_slew`. The grade's 50 ps on every clock pin at every corner is
+  not met. With propagated clocks OpenSTA holds clock network pins to the
+  design's 80 ps, so sign-off reads only register clock pins at TT, and
+  `make check-clock-slew` now measures every pin at SS, TT and FF. The
+  tree's first levels drive long wires (the core clock's pin wire ends
+  117 um from its root at 81.6 ps at SS, and the sample clock's first-level
+  buffers drive 12 to 14 leaf buffers across the capture unit), and the
+  ECO's repair works on estimates that read leaves routed on M2 to M4 too
+  fast. Three clock steps were tried on the routed database (trials A, B
+  and D) and D was routed and signed off in run clock_slew_eco, which left
+  43 pins over at SS and failed the core clock's insertion delay and skew.
+- `own:clock_layers`, as in release 1.2: 70.4 um of trunk wire below M5
+  beyond the landings, 10.3 um above M6 and 195.8 um of leaf wire above M4
+  in run release_1_2 (74.4, 11.0 and 406.6 um in run clock_slew_eco).
+
+Closed: the three faults of the register interface at a core reset
+(tests `core_reset_irq`, `core_reset_first_read` and `core_reset_read`,
+each failing on the RTL of commit 5ad0efb and passing on 4fbbd16),
+function, coverage and mutants, four-state reset, reset edges and cell
+latencies on the RTL of commit 4fbbd16. The register interface and control
+documents give the figures of that RTL. Setup, hold, slew, clocks, routing,
+DRC, LVS, IR drop, scan shift, SLVT share and utilization are closed for
+release 1.2's RTL only. A sample reset of two to four sample-clock edges
+during a `TRIGGER` write's handshake can let the sample side take the
+request that is still raised after its release. This was found by reading
+the RTL, and its effect was not simulated. 31 drc
+windows were never drawn.
+
+Scripts and patches that the flow no longer runs stay in `runs/`, outside
+the build and CI: `runs/clock_slew_trials/` runs at commit 4fbbd16 (the
+patch applies to its `flow/eco_procs.tcl`), trial D's clock step is the flow
+of commit 5bba5a6, and `runs/clock_trials/` runs at commit 28cf5ec.
 
 ## Tools
 
@@ -116,7 +141,7 @@ run's figures in `runs/signoff.csv`. `make views views-compare clock-report`
 rebuilds the views alone from the final database, and `make -j3 doc-figures`
 their figures.
 
-The RTL is frozen at commit c3f4727. The specification, the interface
+The RTL last changed at commit 4fbbd16. The specification, the interface
 specification, the design review, the unit documents, the verification
 plan and the integration notes are in `doc/`. The record of every run,
 the trials on the clock layers and the [history of the block](runs/history.rst)
