@@ -331,6 +331,15 @@ standard cell area without tap cells.
      - 0
      - 0 (router), drc pass
      - 19,482
+   * - `release_1_3 <release_1_3.rst>`_
+     - bb2a251 (routed database of clock_slew_eco)
+     - ECO round 2 reached, not finished; no sign-off
+     - +0.005
+     - 0
+     - +0.010
+     -
+     -
+     -
    * - `check_leaf_reach_fault <check_leaf_reach_fault.rst>`_
      - c0b5632
      - check

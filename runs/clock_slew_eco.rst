@@ -91,8 +91,10 @@ and the core clock's latest sinks came 10 ps later and its skew 16 ps
 wider. The core clock trim runs before the clock step in round 1, so it
 did not see the arrivals that the step made. The shift-mode setup miss is on
 the core reset input's paths to the back-substitution overrun counters.
-That miss, the 12 data pins over 80 ps and the doubled leaf figure of the
-clock layers were not traced to their causes in this run.
+That miss and the doubled leaf figure of the clock layers were not traced
+to their causes in this run. The 12 data pins over 80 ps do not come from
+the clock step: run release_1_3, with release 1.2's step on the same routed
+database, has 13 over at SS after round 1 and after round 2's edits too.
 
 Not run
 -------

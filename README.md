@@ -20,10 +20,13 @@ timing and Interrupt). The layout rows below come from run release_1_2
 commit c3f4727, with the flow that is in this checkout. The RTL of commit
 4fbbd16 was laid out once, in run clock_slew_eco (`runs/clock_slew_eco.rst`),
 with a clock step in the routed ECO that is no longer in the flow, and that
-run failed sign-off. Run release_1_3 lays the same routed database out with
-this checkout's flow (commit bb2a251) and had not finished when these
-figures were written, so no layout figure of the current RTL with the
-current flow is given. Rows marked clock_slew_eco come from that run,
+run failed sign-off. Run release_1_3 (`runs/release_1_3.rst`) lays the same
+routed database out with this checkout's flow (commit bb2a251). It reached
+the second round of the ECO and did not finish, so no sign-off figure of
+the current RTL with the current flow is given. Its round 2 edits read
++5.3 ps of setup and +10.0 ps of hold at the worst corners on estimates,
+and 13 data pins over 80 ps at SS, which run clock_slew_eco's sign-off
+also failed on. Rows marked clock_slew_eco come from that run,
 whose RTL and bench are this checkout's.
 
 | Target | Limit | Measured | Run, commit |
