@@ -67,10 +67,120 @@ repair_timing -setup -setup_margin 5 -sequence "sizeup" \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 5
 legalize_and_estimate $before
 
+# Split the routed data nets whose far loads are slow
+# In run release_1_3 thirteen data pins stayed over 80 ps at SS through
+# both rounds, up to 140 ps: the loads of two routed nets that carry the
+# test-mode bypass to the reset synchronizers, 60 to 100 um from their
+# drivers. repair_design left both nets as they were in both rounds, since
+# on its placement estimates their far loads are under the limit. Here
+# every data net with a load over split_limit at some corner, on the first
+# round's extracted parasitics, is split: its loads are grouped by place
+# (each group within 15 um of its farthest load), and each group more than
+# 25 um from the driver gets a chain of buffers along the way from the
+# driver to the group's centre, one for each 50 um and at least one, at
+# equal steps. The wire's own transition grows with the square of its
+# length, so halving a leg takes about three quarters of it away.
+proc split_slow_nets {split_limit buffer_cell prefix} {
+  global flow_corners clock_class
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  classify_clock_nets
+  set nets [dict create]
+  foreach corner $flow_corners {
+    foreach name [slow_pins $corner $split_limit] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [dict exists $clock_class [$net getName]]} {
+        continue
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  set created {}
+  set count 0
+  dict for {net_name net} $nets {
+    set driver [net_driver $net]
+    if {$driver eq "" || $driver eq "NULL"} {
+      puts "Slow net $net_name has no driving cell and is left as it is"
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] \
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+    }
+    set loads [lsort -real -decreasing -index 0 $loads]
+    set groups 0
+    while {[llength $loads] > 0} {
+      lassign [lindex $loads 0] far_distance far_name far_x far_y
+      set group {}
+      set rest {}
+      foreach load $loads {
+        lassign $load distance name x y
+        if {abs($x - $far_x) + abs($y - $far_y) <= 15 * $dbu} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set loads $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 2]}]
+        set sum_y [expr {$sum_y + [lindex $load 3]}]
+      }
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+      if {$distance <= 25} {
+        continue
+      }
+      set buffers [expr {max(1, int(ceil($distance / 50.0)) - 1)}]
+      # Insert the buffer nearest the group first, then each one before it
+      set pins [lmap load $group {lindex $load 1}]
+      for {set step $buffers} {$step >= 1} {incr step -1} {
+        set fraction [expr {double($step) / ($buffers + 1)}]
+        set x [expr {($driver_x + $fraction * ($centre_x - $driver_x)) / double($dbu)}]
+        set y [expr {($driver_y + $fraction * ($centre_y - $driver_y)) / double($dbu)}]
+        incr count
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+          -location [list $x $y] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        # Find the new buffer by its load, because its name gets a number appended
+        set new_driver [net_driver [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]]
+        set inst [$new_driver getInst]
+        lappend created $inst
+        set pins [list [$inst getName]/A]
+      }
+      incr groups
+      puts [format "Slow net %s: %d loads %.1f um from the driver given %d buffers" \
+        $net_name [llength $group] $distance $buffers]
+    }
+    if {$groups == 0} {
+      puts "Slow net $net_name has no load group beyond 25 um and is left as it is"
+    }
+  }
+  estimate_nets $created
+  puts "Slow nets: [dict size $nets], buffers inserted: [llength $created]"
+  return $created
+}
+
 # Repair slew after the pads, then pad what the repairs took hold from
 step "Repairing slew after the pads"
 repair_design -slew_margin 10 -cap_margin 10
 legalize_and_estimate $before
+step "Splitting slow routed nets"
+split_slow_nets 70 BUFx4f_ASAP7_75t_R eco2_split
+legalize_and_estimate $before
+report_slew_counts eco2_split
 step "Padding hold again"
 set pads [pad_hold_reserved 10 $hold_reserve $pad_delays eco2_hold]
 legalize_and_estimate $before
