@@ -66,7 +66,7 @@ $(eval $(call content_stamp,clock_route,flow/setup.tcl flow/clock_route.tcl flow
 $(eval $(call content_stamp,droute,flow/setup.tcl flow/droute.tcl flow/extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco1,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round1.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco2,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round2.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,eco,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,eco,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_shift.tcl flow/eco.tcl $(CONSTRAINTS)))
 
 # Long-life grade settings
 grade: $(BUILD)/grade/grade.sdc
@@ -148,13 +148,15 @@ $(FLOW)/routed.odb: $(FLOW)/groute.odb $(STAMPS)/droute.sha256
 # clock drivers; round 2 pads hold, sizes for setup and repairs slew on
 # round 1's extracted parasitics. Each round routes its changed nets and
 # extracts. The last step swaps Vt on round 2's parasitics, which keeps
-# every route.
+# every route: a session in shift mode lists the swaps of its failing
+# paths, and the functional session applies them with its own.
 eco: $(FLOW)/eco.odb
 $(FLOW)/eco1.odb $(FLOW)/eco1.spef &: $(FLOW)/routed.odb $(STAMPS)/eco1.sha256
 	$(call run_logged,eco_round1,ECO_ROUND=1 $(OPENROAD) flow/eco_round.tcl)
 $(FLOW)/eco2.odb $(FLOW)/eco2.spef &: $(FLOW)/eco1.odb $(FLOW)/eco1.spef $(STAMPS)/eco2.sha256
 	$(call run_logged,eco_round2,ECO_ROUND=2 $(OPENROAD) flow/eco_round.tcl)
 $(FLOW)/eco.odb: $(FLOW)/eco2.odb $(FLOW)/eco2.spef $(STAMPS)/eco.sha256
+	$(call run_logged,eco_shift,$(OPENROAD) flow/eco_shift.tcl)
 	$(call run_logged,eco,$(OPENROAD) flow/eco.tcl)
 
 # Fill, final database and GDS

@@ -37,12 +37,32 @@ proc swap_to_slvt {inst} {
   return 1
 }
 
-# Swap the cells of paths below 2 ps of setup at SS
-# The flavours share footprints and pins, so every route stands.
-step "Swapping failing setup paths to SLVT"
+# Apply the shift mode swaps of the session before
+# They join the functional swaps, so the hold check below can take them
+# back too.
+step "Applying the shift mode swaps"
 lassign [slvt_count] cells slvt
 set slvt_ceiling [expr {int(0.26 * $cells)}]
 set swaps [dict create]
+set shift_swaps {}
+set file [open $build_dir/eco_shift_swaps.txt]
+while {[gets $file line] >= 0} {
+  lassign $line name old_master new_master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old_master} {
+    error "Shift swap of $name does not fit the database: $line"
+  }
+  if {![swap_to_slvt $inst]} {
+    error "Shift swap of $name cannot be applied: $line"
+  }
+  lappend shift_swaps $name
+}
+close $file
+puts "Shift mode swaps applied: [llength $shift_swaps]"
+
+# Swap the cells of paths below 2 ps of setup at SS
+# The flavours share footprints and pins, so every route stands.
+step "Swapping failing setup paths to SLVT"
 for {set pass 1} {$pass <= 8} {incr pass} {
   # Read every path before the first swap, which frees them
   set names {}
@@ -109,6 +129,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
 }
 puts "Cells swapped to SLVT: [dict size $swaps]"
+set kept 0
+foreach name $shift_swaps {
+  if {[dict exists $swaps $name]} {
+    incr kept
+  }
+}
+puts "Shift mode swaps kept: $kept of [llength $shift_swaps]"
 
 # Report on the same parasitics, since no wire changed
 report_corners eco
