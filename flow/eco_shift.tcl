@@ -83,10 +83,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 }
 report_shift eco_shift_swapped
 
-# Hand the swaps to the functional session
+# Hand the swaps to the functional session, one Tcl list a line, which
+# keeps the escapes of the names
 set file [open $build_dir/eco_shift_swaps.txt w]
 dict for {name master} $swaps {
-  puts $file "$name $master [[[$block findInst $name] getMaster] getName]"
+  puts $file [list $name $master [[[$block findInst $name] getMaster] getName]]
 }
 close $file
 puts "Saved $build_dir/eco_shift_swaps.txt with [dict size $swaps] swaps"
