@@ -137,6 +137,108 @@ foreach name $shift_swaps {
 }
 puts "Shift mode swaps kept: $kept of [llength $shift_swaps]"
 
+# Keep the core clock's sink spread inside the skew limit at SS
+# In run release_1_3 the core clock's sinks spread over 56.3 ps at SS on
+# the views' parasitics, against the limit of 55.5 ps (5% of the period):
+# the earliest, 336.3 to 340.6 ps, were the operand registers of the
+# second rotate processor on four SLVT leaf buffers, and the latest,
+# 392.6 ps, the read data registers of the register interface, whose leaf
+# buffers are SLVT already. Here each leaf buffer all of whose sinks arrive
+# more than the target before the latest sink is swapped to LVT, and then
+# to RVT while its sinks still arrive too early. A swap stands only if its
+# sinks stay at or before the latest sink, their clock pins stay at or
+# under the larger of their transition before and 56 ps, the worst setup
+# slack at SS stays at or above the smaller of its value before and 2 ps,
+# and the worst hold slack at each corner at or above the smaller of its
+# value before and 8 ps. The swaps keep every footprint and every wire.
+proc corner_slack {corner kind} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind]]
+}
+proc pin_slews {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc narrow_clock_spread {clock target} {
+  global db swaps flow_corners
+  set arrivals [late_arrivals $clock SS]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  puts [format "%s sinks at SS: %.1f to %.1f ps, spread %.1f ps" $clock $earliest $latest \
+    [expr {$latest - $earliest}]]
+  # Group the sinks by leaf buffer
+  set sinks_of [dict create]
+  set early [dict create]
+  dict for {pin time} $arrivals {
+    set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set name [[$driver getInst] getName]
+    dict lappend sinks_of $name $pin
+    if {$time < $latest - $target} {
+      dict set early $name 1
+    }
+  }
+  set setup_floor [expr {min([corner_slack SS max], 2.0)}]
+  set hold_floor [dict create]
+  foreach corner $flow_corners {
+    dict set hold_floor $corner [expr {min([corner_slack $corner min], 8.0)}]
+  }
+  set changed 0
+  foreach name [dict keys $early] {
+    set inst [[ord::get_db_block] findInst $name]
+    set original [[$inst getMaster] getName]
+    if {![regexp {^(BUF.*_ASAP7_75t_)SL$} $original -> base]} {
+      puts "  $name ($original): not an SLVT buffer, left"
+      continue
+    }
+    set pins [dict get $sinks_of $name]
+    set slew_limit [expr {max([pin_slews $pins], 56.0)}]
+    set kept $original
+    foreach flavour {L R} {
+      $inst swapMaster [$db findMaster ${base}$flavour]
+      set now [late_arrivals $clock SS]
+      set times [lmap pin $pins {dict get $now $pin}]
+      set first [tcl::mathfunc::min {*}$times]
+      set last [tcl::mathfunc::max {*}$times]
+      set slew [pin_slews $pins]
+      set setup [corner_slack SS max]
+      set ok [expr {$last <= $latest && $slew <= $slew_limit && $setup >= $setup_floor}]
+      foreach corner $flow_corners {
+        if {[corner_slack $corner min] < [dict get $hold_floor $corner]} {
+          set ok 0
+        }
+      }
+      puts [format "  %s as %s%s: sinks %.1f to %.1f ps, slew %.1f ps, setup at SS %.1f ps: %s" \
+        $name $base $flavour $first $last $slew $setup [expr {$ok ? "kept" : "taken back"}]]
+      if {!$ok} {
+        $inst swapMaster [$db findMaster $kept]
+        break
+      }
+      set kept ${base}$flavour
+      if {$first >= $latest - $target} {
+        break
+      }
+    }
+    if {$kept ne $original} {
+      if {![dict exists $swaps $name]} {
+        dict set swaps $name $original
+      }
+      incr changed
+    }
+  }
+  set arrivals [late_arrivals $clock SS]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  puts [format "%s sinks at SS after %d leaf swaps: %.1f to %.1f ps, spread %.1f ps" $clock $changed \
+    $earliest $latest [expr {$latest - $earliest}]]
+}
+step "Narrowing the core clock's spread"
+narrow_clock_spread core_clk 53.5
+
 # Report on the same parasitics, since no wire changed
 report_corners eco
 report_slew_counts eco
