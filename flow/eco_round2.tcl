@@ -71,8 +71,9 @@ legalize_and_estimate $before
 # In run release_1_3 thirteen data pins stayed over 80 ps at SS through
 # both rounds, up to 140 ps: the loads of two routed nets that carry the
 # test-mode bypass to the reset synchronizers, 60 to 100 um from their
-# drivers. repair_design left both nets as they were in both rounds, since
-# on its placement estimates their far loads are under the limit. Here
+# drivers. repair_design left both nets as they were in both rounds; why
+# was not traced, and the flow's own report read them on the extracted
+# parasitics. Here
 # every data net with a load over split_limit at some corner, on the first
 # round's extracted parasitics, is split: its loads are grouped by place
 # (each group within 15 um of its farthest load), and each group more than

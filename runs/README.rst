@@ -4,7 +4,8 @@ Runs
 This folder keeps the table of flow runs and a short record of each run
 that decided something. The `history of the block <history.rst>`_ keeps the
 narrative of the whole runs and of release 1.0, with their old results. ``signoff.csv`` is written by ``signoff run
---record``, last by run release_1_2, the release run of release 1.2.
+--record``, last by run release_1_3, which laid out the RTL of commit
+4fbbd16.
 A run is
 named after its record. Slack is setup
 slack of the core clock at the slow corner in func mode, with the
@@ -332,14 +333,14 @@ standard cell area without tap cells.
      - 0 (router), drc pass
      - 19,482
    * - `release_1_3 <release_1_3.rst>`_
-     - bb2a251 (routed database of clock_slew_eco)
-     - ECO round 2 reached, not finished; no sign-off
-     - +0.005
+     - bcf1056 (routed database of clock_slew_eco)
+     - sign-off: SIGNOFF PASS, 28 passed; own checks fail on clock slew (79 pins over 50 ps at SS) and clock layers; core clock 392.6 ps, skew 52.3 ps
+     - +0.007
      - 0
      - +0.010
-     -
-     -
-     -
+     - 0
+     - 0 (router), drc pass
+     - 19,463
    * - `check_leaf_reach_fault <check_leaf_reach_fault.rst>`_
      - c0b5632
      - check

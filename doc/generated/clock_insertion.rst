@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from check_clock.tcl on the SS, TT and FF SPEF of commit 28cf5ec, run 28cf5ec.
+   from check_clock.tcl on the SS, TT and FF SPEF of commit bcf1056, run bcf1056.
    Edits here are lost at the next run.
 
-Run 28cf5ec, commit 28cf5ec.
+Run bcf1056, commit bcf1056.
 
 .. list-table::
    :header-rows: 1
@@ -14,16 +14,16 @@ Run 28cf5ec, commit 28cf5ec.
      - FF (ps)
    * - ``core_clk``
      - 13,297
-     - 372.1 (349.8 to 399.8)
-     - 293.9 (275.6 to 318.0)
-     - 253.0 (235.7 to 276.6)
+     - 364.9 (340.3 to 392.6)
+     - 285.8 (266.3 to 307.4)
+     - 244.2 (226.0 to 263.0)
    * - ``smp_clk``
      - 2,573
-     - 252.0 (219.5 to 269.8)
-     - 199.1 (176.7 to 212.1)
-     - 171.4 (154.3 to 181.8)
+     - 251.7 (208.4 to 268.2)
+     - 197.9 (166.1 to 211.5)
+     - 169.5 (144.2 to 181.7)
    * - ``fab_clk``
      - 250
-     - 132.9 (126.6 to 143.2)
-     - 101.9 (95.8 to 111.2)
-     - 85.6 (79.6 to 94.3)
+     - 144.4 (141.9 to 156.1)
+     - 110.8 (108.2 to 122.0)
+     - 93.1 (90.4 to 103.9)

@@ -1,10 +1,10 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from the abstract fluke_qrd.lef and the sign-off report of commit 28cf5ec, run 28cf5ec.
+   from the abstract fluke_qrd.lef and the sign-off report of commit bcf1056, run bcf1056.
    Edits here are lost at the next run.
 
 .. supply-start
 
-Run 28cf5ec, commit 28cf5ec.
+Run bcf1056, commit bcf1056.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +29,13 @@ Run 28cf5ec, commit 28cf5ec.
 
 .. ir-start
 
-Sign-off of run 28cf5ec passed that limit, with a worst static drop of 2.47% (17.3 mV) over ``VDD`` and ``VSS``.
+Sign-off of run bcf1056 passed that limit, with a worst static drop of 1.77% (12.4 mV) over ``VDD`` and ``VSS``.
 
 .. ir-end
 
 .. tracks-start
 
-Run 28cf5ec, commit 28cf5ec.
+Run bcf1056, commit bcf1056.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 .. Written by make doc-figures (scripts/doc_figures.py)
-   from the comparison fluke_qrd_compare.rst of commit 28cf5ec, run 28cf5ec.
+   from the comparison fluke_qrd_compare.rst of commit bcf1056, run bcf1056.
    Edits here are lost at the next run.
 
-Run 28cf5ec, commit 28cf5ec.
+Run bcf1056, commit bcf1056.
 
 .. list-table::
    :header-rows: 1
@@ -19,122 +19,122 @@ Run 28cf5ec, commit 28cf5ec.
      - ``act_basis[0]``
      - smp_clk
      - setup
-     - 22.8
-     - 22.8
-     - -21.9
-     - -21.9
+     - 12.3
+     - 12.3
+     - -23.3
+     - -23.3
    * - Actuator
      - ``act_basis[0]``
      - smp_clk
      - hold
-     - 65.5
-     - 66.3
-     - 80.1
-     - 80.2
+     - 78.2
+     - 79.3
+     - 80.4
+     - 80.5
    * - Actuator
      - ``act_coef_data[0]``
      - smp_clk
      - clock to output, late
-     - 385.4
-     - 372.9
-     - 242.1
-     - 236.9
+     - 364.5
+     - 352.2
+     - 224.9
+     - 219.8
    * - Actuator
      - ``act_coef_data[0]``
      - smp_clk
      - clock to output, early
-     - 377.6
-     - 299.4
-     - 242.1
-     - 195.0
+     - 360.0
+     - 284.0
+     - 224.7
+     - 180.8
    * - Observation
      - ``obs_sample[0]``
      - smp_clk
      - setup
-     - -41.3
-     - -41.3
-     - -56.3
-     - -56.3
+     - 12.3
+     - 12.3
+     - -33.8
+     - -33.8
    * - Observation
      - ``obs_sample[0]``
      - smp_clk
      - hold
-     - 125.9
-     - 126.5
-     - 108.1
-     - 108.3
+     - 80.0
+     - 80.7
+     - 87.5
+     - 87.6
    * - PIM
      - ``pim_coef_ready``
      - smp_clk
      - setup
-     - 187.4
-     - 187.4
-     - 82.3
-     - 82.3
+     - 112.6
+     - 112.6
+     - 37.9
+     - 37.9
    * - PIM
      - ``pim_coef_ready``
      - smp_clk
      - hold
-     - 45.3
-     - 46.7
-     - 61.2
-     - 61.7
+     - 106.7
+     - 108.0
+     - 92.5
+     - 92.8
    * - PIM
      - ``pim_coef_data[0]``
      - smp_clk
      - clock to output, late
-     - 472.5
-     - 465.9
-     - 303.7
-     - 300.5
+     - 433.5
+     - 426.0
+     - 267.0
+     - 263.2
    * - PIM
      - ``pim_coef_data[0]``
      - smp_clk
      - clock to output, early
-     - 471.9
-     - 384.0
-     - 299.4
-     - 246.6
+     - 432.4
+     - 349.0
+     - 265.6
+     - 217.5
    * - AHB-Lite
      - ``ahb_haddr[2]``
      - fab_clk
      - setup
-     - 281.6
-     - 281.6
-     - 130.6
-     - 130.6
+     - 265.3
+     - 265.3
+     - 131.4
+     - 131.4
    * - AHB-Lite
      - ``ahb_haddr[2]``
      - fab_clk
      - hold
-     - 29.8
-     - 31.1
-     - 34.9
-     - 35.3
+     - 14.8
+     - 16.0
+     - 25.7
+     - 26.1
    * - AHB-Lite
      - ``ahb_hrdata[0]``
      - fab_clk
      - clock to output, late
-     - 262.4
-     - 254.9
-     - 151.0
-     - 147.2
+     - 277.9
+     - 270.4
+     - 161.3
+     - 157.5
    * - AHB-Lite
      - ``ahb_hrdata[0]``
      - fab_clk
      - clock to output, early
-     - 261.7
-     - 206.6
-     - 150.6
-     - 120.9
+     - 277.1
+     - 218.1
+     - 160.9
+     - 128.9
    * - Reset
      - ``core_rst_n``
      - core_clk
      - setup
-     - -32.8
-     - 257.1
-     - -51.7
-     - 146.9
+     - -33.1
+     - 248.2
+     - -48.8
+     - 142.9
    * - Reset
      - ``core_rst_n``
      - core_clk
