@@ -14,8 +14,8 @@ written from the hand-off views by ``make doc-figures`` (see Hand-off views),
 and each names the run and commit of its views in the line above it. The
 supply pins, the IR drop result and the pin track offsets are written by
 the same target from the abstract and the sign-off report. All of them
-come from run release_1_1, the release build of release 1.1 (commit
-e1815ff).
+come from run release_1_3 (commit bcf1056), which laid out the RTL of
+commit 4fbbd16.
 
 Outline and pins
 ----------------
@@ -382,27 +382,28 @@ top as asynchronous, against the bound in Port budgets.
 Open items
 ----------
 
-Run release_1_1 (commit e1815ff) is the release run of release 1.1, and
+Run release_1_3 (commit bcf1056) laid out the RTL of commit 4fbbd16, and
 the views and the figures in ``doc/generated/`` come from its database
 (they name the run by its commit). Its sign-off passes (``SIGNOFF PASS
-fluke_qrd: 28 passed``), and of the project's own checks only the
-clock-layer report fails. ``signoff/pending`` lists that item with its
-figures. What the figures mean for you at the chip top:
+fluke_qrd: 28 passed``). Two of the project's own checks fail, the clock
+slew check and the clock-layer report, and ``signoff/pending`` lists both
+with their figures. What the figures mean for you at the chip top:
 
-- Setup is met in both modes at SS, TT and FF, with 1.1 ps left at SS in
+- Setup is met in both modes at SS, TT and FF, with 6.6 ps left at SS in
   func. Port paths keep their budgets.
-- No pin is over the 80 ps transition limit at SS, TT or FF (worst
-  79.7 ps), and no clock pin over 50 ps (worst 48.9 ps at TT).
-- Hold inside the block is met at every corner with at least 8.5 ps (at
+- No data pin is over the 80 ps transition limit at SS, TT or FF (worst
+  72.0 ps at SS). No register or SRAM clock pin is over 50 ps at TT
+  (worst 47.0 ps). Tree-cell inputs of all three clocks are over 50 ps at
+  every corner: 79 clock pins at SS (worst 71.2 ps), 21 at TT and 23 at FF.
+- Hold inside the block is met at every corner with at least 9.5 ps (at
   FF), more than the 6 ps that flat chip timing takes.
-- The core clock's insertion delay at SS is 399.8 ps and its skew 50.0
+- The core clock's insertion delay at SS is 392.6 ps and its skew 52.3
   ps, against 400 and 55.5 ps. Balance the chip tree against the
   insertion delays in the table of section Clocks.
-- ``make clock-report`` finds 70.4 um of trunk wire below M5 beyond the
-  via landings, 10.3 um of trunk above M6 and 195.8 um of leaf wire above
-  M4, so the report fails. The leaf wire on M5 lies mostly on the
-  back-substitution write-clock leaves.
-- The block's own static IR drop is 2.47% (17.3 mV, on VSS), within the
+- ``make clock-report`` finds 46.4 um of trunk wire below M5 beyond the
+  via landings, 2.6 um of trunk above M6 and 207.7 um of leaf wire above
+  M4, so the report fails.
+- The block's own static IR drop is 1.77% (12.4 mV, on VSS), within the
   3% limit.
 - Figures of paths that start or end at an SRAM rest on the SRAM's
   typical-only view, derated for SS and FF, and are estimates.
