@@ -20,8 +20,9 @@ Commit 4fbbd16 mends three faults of the register interface at a core
 reset (control document, sections Register access timing and Interrupt).
 The run went on from the routed database of run clock_slew_eco, whose RTL
 and flow up to the routing are the same. It ran round 2 of the ECO and the
-last step again after the flow's changes. Every result can be rebuilt from
-the committed files with `make signoff` (section Building).
+last step again after the flow's changes. The commits after bcf1056 change
+documents, run records and one comment in the flow. Every result can be
+rebuilt from the committed files with `make signoff` (section Building).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
