@@ -145,7 +145,8 @@ Results
    * - Routing, DRC, LVS
      - no routing violation; drc passes on the default draw of 79 of 391
        windows (35,704 markers in 16 rules that stock blocks break too, not
-       judged); lvs passes
+       judged), and on the draw of ``--seed 5`` (79 windows, 33,555 such
+       markers in 17 rules); lvs passes
      - the same checks pass
 
 Weaknesses
@@ -164,4 +165,6 @@ Weaknesses
 Not run
 -------
 
-``signoff run --release`` and a new clock step.
+``signoff run --release``, DRC draws beyond seed 5, and a new clock step.
+A draw of seed 6 was started beside seed 5 and stopped, since the two
+together oversubscribed the machine.

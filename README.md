@@ -47,7 +47,7 @@ rebuilt from the committed files with `make signoff` (section Building).
 | Clock layers, trunk on M5 and M6, leaves on M2 to M4 | no trunk below M5 beyond the 1 um via landings | **trunk 46.4 um below M5 and 2.6 um above M6, leaf 207.7 um above M4** | release_1_3, bcf1056 (not met) |
 | Scan shift through all 16 chains, final netlist | every bit | 46,398 bits | release_1_3, bcf1056 |
 | Four-state reset simulation and reset edge watch | no unknown control output, resets change only at an edge | pass, pass | release_1_3, bcf1056 |
-| Routing, DRC, LVS | clean | no routing violation; drc passes on the default draw of 79 of 391 windows (35,704 markers in 16 rules that stock blocks break too, not judged); lvs passes | release_1_3, bcf1056 |
+| Routing, DRC, LVS | clean | no routing violation; drc passes on the default draw of 79 of 391 windows (35,704 markers in 16 rules that stock blocks break too, not judged) and on the draw of seed 5 (79 windows); lvs passes | release_1_3, bcf1056 |
 | Static IR drop, power | within the limits | 1.77% (12.4 mV, VSS), 70.7 mW | release_1_3, bcf1056 |
 
 The plan's first estimate of about 52,000 cells is corrected to the
@@ -107,7 +107,7 @@ of commit 4fbbd16.
 - The step that splits slow routed nets uses one buffer size, and left
   one net at 80.3 ps at SS, which the last step's driver swap then
   repaired.
-- DRC windows that no draw has reached on this GDS were not checked.
+- DRC windows that neither the default draw nor seed 5 reached on this GDS were not checked.
 
 Scripts and patches that the flow no longer runs stay in `runs/`, outside
 the build and CI:
