@@ -128,9 +128,11 @@ value, with ``ahb_hreadyout`` high from that edge at the latest, or gets
 ERROR with ``ahb_hresp`` high from the third edge. A read with its address
 phase after the assertion therefore has at most three wait states, counting
 the first ERROR cycle, and at the nominal clocks a read already in its
-handshake has at most six. ``read_data`` reloads only when a read captures
-its value, not in the core reset, because the fabric side may still take it
-until the second edge. The core side clears its read step with the
+handshake has at most one wait state more than without the reset: 6 for a
+single read, and 8 in a back-to-back series or in the first cycle after a
+fabric reset. ``read_data`` reloads only when a read captures its value,
+not in the core reset, because the fabric side may still take it until the
+second edge. The core side clears its read step with the
 acknowledge when the request falls, so a request that the reset cuts short
 leaves no step behind, and the next read loads its own address. A following
 read starts its handshake only once the old acknowledge has fallen.

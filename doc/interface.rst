@@ -515,7 +515,9 @@ Requests that meet
        with ``ahb_hresp`` high from the third edge. A read with its address
        phase after the assertion therefore has at most three wait states,
        counting the first ERROR cycle, and at the nominal clocks a read
-       already in its handshake has at most six
+       already in its handshake has at most one wait state more than
+       without the reset: 6 for a single read, and 8 in a back-to-back
+       series or in the first cycle after a fabric reset
    * - AHB access in the first cycle after the core clear pass
      - Served normally once the ready flag has reached the fabric clock;
        until then ERROR

@@ -99,10 +99,6 @@ The register interface and control documents give the figures of the RTL
 of commit 4fbbd16.
 
 **Weaknesses and checks not made:**
-- A sample reset of two to four sample-clock edges during a `TRIGGER`
-  write's handshake can let the sample side take the request that is
-  still raised after its release. This was found by reading the RTL, and
-  its effect was not simulated.
 - The routed ECO's shift mode swaps are judged at SS only.
 - The step that splits slow routed nets uses one buffer size, and left
   one net at 80.3 ps at SS, which the last step's driver swap then
