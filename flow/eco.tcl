@@ -1,4 +1,4 @@
-# Routed ECO, last step: Vt swaps on the third round's extracted parasitics
+# Routed ECO, last step: Vt swaps on the fourth round's extracted parasitics
 # The swaps change no wire, so the saved database keeps the third
 # round's routes as the router wrote them.
 
@@ -7,10 +7,10 @@ source flow/setup.tcl
 source flow/clock_nets.tcl
 source flow/eco_procs.tcl
 
-read_db $build_dir/eco3.odb
+read_db $build_dir/eco4.odb
 setup_design
 read_flow_constraints
-read_routed_parasitics $build_dir/eco3.spef
+read_routed_parasitics $build_dir/eco4.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -251,7 +251,7 @@ puts [format "Cells: %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $
 # Extraction drops the router's patches from the database in memory, so
 # the swaps go onto a copy read again from the file, which keeps them.
 set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $build_dir/eco3.odb
+odb::read_db $routed_db $build_dir/eco4.odb
 set routed_block [[$routed_db getChip] getBlock]
 dict for {name master} $swaps {
   set inst [$routed_block findInst $name]
@@ -262,5 +262,5 @@ dict for {name master} $swaps {
   $inst swapMaster $cell
 }
 odb::write_db $routed_db $build_dir/eco.odb
-puts "Saved $build_dir/eco.odb with [dict size $swaps] swaps on $build_dir/eco3.odb"
+puts "Saved $build_dir/eco.odb with [dict size $swaps] swaps on $build_dir/eco4.odb"
 step "Finished"
