@@ -67,7 +67,7 @@ $(eval $(call content_stamp,droute,flow/setup.tcl flow/droute.tcl flow/extract.t
 $(eval $(call content_stamp,eco1,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round1.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco2,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round2.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco3,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round3.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,eco4,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round3.tcl flow/eco_round4.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,eco4,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round4.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_shift.tcl flow/eco.tcl $(CONSTRAINTS)))
 
 # Long-life grade settings
@@ -149,7 +149,8 @@ $(FLOW)/routed.odb: $(FLOW)/groute.odb $(STAMPS)/droute.sha256
 # Round 1 moves output port buffers, repairs data slew and strengthens slow
 # clock drivers; round 2 pads hold, sizes for setup and repairs slew on
 # round 1's extracted parasitics; rounds 3 and 4 repair clock slew at every
-# corner on the previous round's extracted parasitics and pad hold again.
+# corner on the previous round's extracted parasitics and pad hold again,
+# and round 4 trims the core clock's latest sinks before its pads.
 # Each round routes its changed nets and extracts. The last step swaps Vt
 # on round 4's parasitics, which keeps every route: a session in shift
 # mode lists the swaps of its failing paths, and the functional session
