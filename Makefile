@@ -66,8 +66,6 @@ $(eval $(call content_stamp,clock_route,flow/setup.tcl flow/clock_route.tcl flow
 $(eval $(call content_stamp,droute,flow/setup.tcl flow/droute.tcl flow/extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco1,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round1.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco2,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round2.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,eco3,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round3.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,eco4,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/eco_round4.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco,flow/setup.tcl flow/clock_nets.tcl flow/eco_procs.tcl flow/eco_shift.tcl flow/eco.tcl $(CONSTRAINTS)))
 
 # Long-life grade settings
@@ -145,26 +143,19 @@ droute: $(FLOW)/routed.odb
 $(FLOW)/routed.odb: $(FLOW)/groute.odb $(STAMPS)/droute.sha256
 	$(call run_logged,droute,$(OPENROAD_ROUTE) flow/droute.tcl)
 
-# Routed ECO in four rounds, then Vt swaps
+# Routed ECO in two rounds, then Vt swaps
 # Round 1 moves output port buffers, repairs data slew and strengthens slow
 # clock drivers; round 2 pads hold, sizes for setup and repairs slew on
-# round 1's extracted parasitics; rounds 3 and 4 repair clock slew at every
-# corner on the previous round's extracted parasitics and pad hold again,
-# and round 4 trims the core clock's latest sinks before its pads.
-# Each round routes its changed nets and extracts. The last step swaps Vt
-# on round 4's parasitics, which keeps every route: a session in shift
-# mode lists the swaps of its failing paths, and the functional session
-# applies them with its own.
+# round 1's extracted parasitics. Each round routes its changed nets and
+# extracts. The last step swaps Vt on round 2's parasitics, which keeps
+# every route: a session in shift mode lists the swaps of its failing
+# paths, and the functional session applies them with its own.
 eco: $(FLOW)/eco.odb
 $(FLOW)/eco1.odb $(FLOW)/eco1.spef &: $(FLOW)/routed.odb $(STAMPS)/eco1.sha256
 	$(call run_logged,eco_round1,ECO_ROUND=1 $(OPENROAD) flow/eco_round.tcl)
 $(FLOW)/eco2.odb $(FLOW)/eco2.spef &: $(FLOW)/eco1.odb $(FLOW)/eco1.spef $(STAMPS)/eco2.sha256
 	$(call run_logged,eco_round2,ECO_ROUND=2 $(OPENROAD) flow/eco_round.tcl)
-$(FLOW)/eco3.odb $(FLOW)/eco3.spef &: $(FLOW)/eco2.odb $(FLOW)/eco2.spef $(STAMPS)/eco3.sha256
-	$(call run_logged,eco_round3,ECO_ROUND=3 $(OPENROAD) flow/eco_round.tcl)
-$(FLOW)/eco4.odb $(FLOW)/eco4.spef &: $(FLOW)/eco3.odb $(FLOW)/eco3.spef $(STAMPS)/eco4.sha256
-	$(call run_logged,eco_round4,ECO_ROUND=4 $(OPENROAD) flow/eco_round.tcl)
-$(FLOW)/eco.odb: $(FLOW)/eco4.odb $(FLOW)/eco4.spef $(STAMPS)/eco.sha256
+$(FLOW)/eco.odb: $(FLOW)/eco2.odb $(FLOW)/eco2.spef $(STAMPS)/eco.sha256
 	$(call run_logged,eco_shift,$(OPENROAD) flow/eco_shift.tcl)
 	$(call run_logged,eco,$(OPENROAD) flow/eco.tcl)
 

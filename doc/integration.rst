@@ -385,9 +385,11 @@ Open items
 Run release_1_3 (commit bcf1056) laid out the RTL of commit 4fbbd16, and
 the views and the figures in ``doc/generated/`` come from its database
 (they name the run by its commit). Its sign-off passes (``SIGNOFF PASS
-fluke_qrd: 28 passed``). Two of the project's own checks fail, the clock
-slew check and the clock-layer report, and ``signoff/pending`` lists both
-with their figures. What the figures mean for you at the chip top:
+fluke_qrd: 28 passed``). Two of the project's own checks fail. The README
+lists the clock slew misses under Known issues, by the names of the
+sign-off command's electrical items, and ``signoff/pending`` lists the
+clock-layer report, each with its figures. What the figures mean for you
+at the chip top:
 
 - Setup is met in both modes at SS, TT and FF, with 6.6 ps left at SS in
   func. Port paths keep their budgets.

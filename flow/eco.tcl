@@ -1,5 +1,5 @@
-# Routed ECO, last step: Vt swaps on the fourth round's extracted parasitics
-# The swaps change no wire, so the saved database keeps the third
+# Routed ECO, last step: Vt swaps on the second round's extracted parasitics
+# The swaps change no wire, so the saved database keeps the second
 # round's routes as the router wrote them.
 
 set flow_corners {SS TT FF}
@@ -7,10 +7,10 @@ source flow/setup.tcl
 source flow/clock_nets.tcl
 source flow/eco_procs.tcl
 
-read_db $build_dir/eco4.odb
+read_db $build_dir/eco2.odb
 setup_design
 read_flow_constraints
-read_routed_parasitics $build_dir/eco4.spef
+read_routed_parasitics $build_dir/eco2.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -147,12 +147,10 @@ puts "Shift mode swaps kept: $kept of [llength $shift_swaps]"
 # more than the target before the latest sink is swapped to LVT, and then
 # to RVT while its sinks still arrive too early. A swap stands only if its
 # sinks stay at or before the latest sink, their clock pins stay at or
-# under 47 ps at every corner (3 ps inside the limit of 50 ps, since the
-# own check reads the views' extraction of the final database and not
-# these parasitics), the worst setup slack at SS stays at or above the
-# smaller of its value before and 2 ps, and the worst hold slack at each
-# corner at or above the smaller of its value before and 8 ps. The swaps
-# keep every footprint and every wire.
+# under the larger of their transition before and 56 ps, the worst setup
+# slack at SS stays at or above the smaller of its value before and 2 ps,
+# and the worst hold slack at each corner at or above the smaller of its
+# value before and 8 ps. The swaps keep every footprint and every wire.
 proc corner_slack {corner kind} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind]]
 }
@@ -198,7 +196,7 @@ proc narrow_clock_spread {clock target} {
       continue
     }
     set pins [dict get $sinks_of $name]
-    set slew_limit 47.0
+    set slew_limit [expr {max([pin_slews $pins], 56.0)}]
     set kept $original
     foreach flavour {L R} {
       $inst swapMaster [$db findMaster ${base}$flavour]
@@ -251,7 +249,7 @@ puts [format "Cells: %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $
 # Extraction drops the router's patches from the database in memory, so
 # the swaps go onto a copy read again from the file, which keeps them.
 set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $build_dir/eco4.odb
+odb::read_db $routed_db $build_dir/eco2.odb
 set routed_block [[$routed_db getChip] getBlock]
 dict for {name master} $swaps {
   set inst [$routed_block findInst $name]
@@ -262,5 +260,5 @@ dict for {name master} $swaps {
   $inst swapMaster $cell
 }
 odb::write_db $routed_db $build_dir/eco.odb
-puts "Saved $build_dir/eco.odb with [dict size $swaps] swaps on $build_dir/eco4.odb"
+puts "Saved $build_dir/eco.odb with [dict size $swaps] swaps on $build_dir/eco2.odb"
 step "Finished"

@@ -1,7 +1,7 @@
 # Routed ECO round: edits, detailed routing with retries, extraction
 #
 # Run by OpenROAD as a plain Tcl script, from the repository root, with
-# ECO_ROUND set to 1, 2 or 3; it loads no design itself.
+# ECO_ROUND set to 1 or 2; it loads no design itself.
 # Each step runs in an OpenROAD process of its own and hands the next one
 # a database file, so that the router never shares memory with the edit
 # session's timing data and a router stop leaves the edited database as it

@@ -7,7 +7,7 @@
 # clock_slew_eco that path, core_rst_n through the PIM link's FIFO reset
 # chain into the back-substitution unit's overrun counters, failed sign-off
 # by 17.6 ps at SS, and on the first round's parasitics of run release_1_3
-# it read -12.5 ps. This session times shift mode at SS on round 4's
+# it read -12.5 ps. This session times shift mode at SS on round 2's
 # extracted parasitics and swaps the cells of every path below 15 ps to
 # SLVT, as the functional swaps do. The swaps change no footprint and no
 # wire. It saves only the list of swaps; the functional session that
@@ -19,11 +19,11 @@ source flow/setup.tcl
 source flow/clock_nets.tcl
 source flow/eco_procs.tcl
 
-read_db $build_dir/eco4.odb
+read_db $build_dir/eco2.odb
 setup_design
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
-read_spef $build_dir/eco4.spef
+read_spef $build_dir/eco2.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -341,6 +341,15 @@ standard cell area without tap cells.
      - 0
      - 0 (router), drc pass
      - 19,463
+   * - `clock_rounds <clock_rounds.rst>`_
+     - 30c85ae to 99af885 (not kept)
+     - routed ECO rounds 3 and 4 and the last step: clock pins over 50 ps at SS from 79 to about 10, but core clock 403.4 ps, spread 56.9 ps and hold at FF +5.5 ps on the rounds' parasitics
+     - +0.005
+     - 0
+     - +0.0055
+     - 0
+     - 0 (router)
+     -
    * - `check_leaf_reach_fault <check_leaf_reach_fault.rst>`_
      - c0b5632
      - check

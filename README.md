@@ -21,8 +21,10 @@ reset (control document, sections Register access timing and Interrupt).
 The run went on from the routed database of run clock_slew_eco, whose RTL
 and flow up to the routing are the same. It ran round 2 of the ECO and the
 last step again after the flow's changes. The commits after bcf1056 change
-documents, run records and one comment in the flow. Every result can be
-rebuilt from the committed files with `make signoff` (section Building).
+documents, run records and one comment in the flow. From an empty
+`build/`, the flow of commit 30c85ae gave run release_1_3's setup and hold
+figures after round 2 of the ECO (run clock_rounds). Every result can be rebuilt from the committed
+files with `make signoff` (section Building).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -38,7 +40,7 @@ rebuilt from the committed files with `make signoff` (section Building).
 | Hold after routing | at least 6 ps in every mode and corner | 24.7 ps at SS, 15.3 at TT, 9.5 at FF, in both modes | release_1_3, bcf1056 |
 | Data slew | 80 ps at SS, TT and FF | no pin over, worst 72.0 ps at SS | release_1_3, bcf1056 |
 | Clock slew, register and SRAM clock pins (sign-off) | 50 ps at TT | no pin over, worst 47.0 ps | release_1_3, bcf1056 |
-| Clock slew, every pin of the three clock networks (`make check-clock-slew`) | 50 ps at SS, TT and FF | **not met**: 79 of 18,112 pins over at SS (worst 71.2 ps), 21 at TT (68.8 ps), 23 at FF (71.6 ps) | release_1_3, bcf1056 (not met) |
+| Clock slew, every pin of the three clock networks (`make check-clock-slew`) | 50 ps at SS, TT and FF | **not met**: 79 of 18,112 pins over at SS (worst 71.2 ps), 21 at TT (68.8 ps), 23 at FF (71.6 ps); see Known issues | release_1_3, bcf1056 (not met) |
 | SLVT share | at most 28% of cells | 17.2% | release_1_3, bcf1056 |
 | Utilization after routing | at most 70% | 62.2% | release_1_3, bcf1056 |
 | Core clock insertion delay at SS, extracted | at most 400 ps | 392.6 ps | release_1_3, bcf1056 |
@@ -63,27 +65,48 @@ record), and the lock passed. Two own checks fail, the clock slew check
 and the clock-layer report, so `make signoff` exits 2 and
 `signoff run --release` was not run. **The block is not signed off.**
 
-Two rows in `signoff/pending` hold what is open:
+One row in `signoff/pending` holds what is open:
 
-- `own:clock_slew`. The grade's limit of 50 ps on every clock pin at every
-  corner is not met: 79 pins over at SS, 21 at TT and 23 at FF, most of
-  them tree-cell inputs. With propagated clocks OpenSTA holds clock
-  network pins to the design's 80 ps, so sign-off reads only register
-  clock pins at TT. `make check-clock-slew` measures every pin at SS, TT
-  and FF. The causes are these:
-  - the tree's first levels drive long wires: the core clock's pin wire
-    ends 117 um from its root, and the sample clock's first-level buffers
-    drive 12 to 14 leaf buffers across the capture unit;
-  - the ECO repairs on estimates that read leaves routed on M2 to M4 too
-    fast.
-
-  Three clock steps were tried on the routed database (trials A, B and D,
-  `runs/clock_slew_trials.rst`). D was routed and signed off in run
-  clock_slew_eco. It left 43 pins over at SS and failed the core clock's
-  insertion delay and skew, so the flow keeps release 1.2's step.
 - `own:clock_layers`. The final database has 46.4 um of trunk wire below
   M5 beyond the landings, 2.6 um above M6, and 207.7 um of leaf wire
   above M4.
+
+### Known issues
+
+The clock slew misses break the long-life grade's limit of 50 ps on every
+clock pin, which the SDC sets on each clock's paths. The sign-off command
+here does not report them, since with propagated clocks OpenSTA holds the
+pins of the clock network to the design's 80 ps, and it reads register
+clock pins at TT only. `make check-clock-slew` measures every pin of the
+three clock networks at SS, TT and FF in func mode. These items fail on
+the layout of run release_1_3:
+
+| Item | Figure (run release_1_3, `make check-clock-slew`) |
+|---|---|
+| `fluke_qrd:electrical:slew/func/SS` | 79 of 18,112 clock pins over 50 ps; worst 71.2 ps at `clkbuf_4_9__f_u_solver/g_rotate[1].u_rotate/swap_clk/A` |
+| `fluke_qrd:electrical:slew/func/TT` | 21 pins over; worst 68.8 ps at the same pin |
+| `fluke_qrd:electrical:slew/func/FF` | 23 pins over; worst 71.6 ps at the same pin |
+| `fluke_qrd:electrical:slew/shift/SS`, `shift/TT`, `shift/FF` | the same pins and figures as in func mode, since the clock network does not change with the mode; the own check times func mode only |
+
+At SS the 79 pins are 36 core clock tree inputs, among them the
+first-level buffers under the two rotate processors' swap-clock roots (one
+BUFx24 each, up to 71.2 ps), 10 core clock sinks up to 57.6 ps, 8 sample clock tree
+inputs up to 65.3 ps, 9 sample clock sinks up to 52.0 ps and 16 fabric
+clock tree inputs up to 52.0 ps. The causes are these:
+- Round 1 of the routed ECO holds tree cell inputs only to 72 ps at SS,
+  and never splits a tree's root, the gated roots too.
+- The core clock's pin wire ends 117 um from its root, and the core clock
+  has 7.4 ps of insertion delay to spare.
+
+Run clock_rounds (`runs/clock_rounds.rst`) added two rounds to the ECO that
+repair every clock pin at every corner on the previous round's extracted
+parasitics. Routed and extracted, they left 9 of 18,127 clock pins over
+50 ps at SS (worst 63.8 ps), but the core clock's latest sink came at
+403.4 ps at SS, over the 400 ps limit, its spread at 56.9 ps, over
+55.5 ps, and the hold slack at FF at 5.5 ps, under the 6 ps that the block
+keeps for flat chip timing. These are the figures of the last ECO step's
+database on round 4's extracted parasitics. The flow therefore keeps release 1.2's clock step, and the
+rounds stay in `runs/clock_rounds/`.
 
 **Closed:**
 - the three faults of the register interface at a core reset. Each of the
@@ -107,6 +130,7 @@ of commit 4fbbd16.
 
 Scripts and patches that the flow no longer runs stay in `runs/`, outside
 the build and CI:
+- `runs/clock_rounds/` (run clock_rounds) applies to commit 30c85ae;
 - `runs/clock_slew_trials/` runs at commit 4fbbd16 (the patch applies to
   its `flow/eco_procs.tcl`);
 - trial D's clock step is the flow of commit 5bba5a6;
